@@ -1,0 +1,95 @@
+==============================
+Staurolite-ROC Design Review
+==============================
+
+1. Findings
+===========
+
+The architecture was reviewed before design work by working concrete cases through it: area and pad counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards. Findings R1 to R10 come from the review of the first architecture and C1 from a second review of the reset
+design. Each finding, its severity, the fix made to the architecture (or the reason for none) and the test or run
+that covers it are listed below.
+
+===  ======================================  ========  ======================================  ========================
+ID   Failing case                            Severity  Fix, or reason for none                 Covered by
+===  ======================================  ========  ======================================  ========================
+R1   With each chain shifting column by      serious   Each chain shifts row by row (pixel n   testbench run workload
+     column, row 0 is complete only after              is row n/4, column 4j + n mod 4). The   (last word of every
+     385 x 48 = 18,480 cycles, and a                   packer reads a row as soon as it is     frame before the next
+     row-major read after completion ends              complete, one row behind the writer,    marker), testbench run
+     about 46,450 cycles after the marker,             and the bank r[1:0] keeps reader and    throughput
+     long after the next exposure has ended            writer in different macros. The last
+     at 25,600 cycles.                                 word leaves about 24,810 cycles after
+                                                       the marker.
+R2   The sign-off cell ceiling of 64,000,    minor     No change. The ceiling stops a runaway  cell count in the first
+     with the 1.5 times allowance on                   netlist and is not the size target.     synthesis run record
+     synthesis, would pass a 96,000-cell               Size is met by setting ``STAGE_DEPTH``
+     netlist against a planned 32,000.                 within 4 to 12 and is recorded by the
+                                                       project's own cell count.
+R3   The core reset bit sat in ``roc_regs``  serious   The bit is held in ``roc_ring_node``    testbench run resets
+     on ``core_clk``. The reset cleared the            on the ring clock and joins ``rst_n``   (core reset in
+     bit and the core half of the ring                 at the core reset synchronizer. The     mid-frame, access in the
+     handshake, the ring side missed the               node completes that write itself and    first packet after
+     acknowledge, and the request was taken            answers core accesses with ERROR until  release, minimum length
+     again after every release, so the ring            the release. Minimum length three       from a random start
+     hung until ``rst_n``.                             ``ring_clk`` cycles.                    state)
+R4   The timing pins were timed against      moderate  The ``tim_*`` pins are timed against    sign-off timing in every
+     ``div4_clk``, whose phase no pin                  ``pix_sclk`` at its pin. The dividers   mode, testbench run
+     shows, and a core reset that restarted            are cleared by ``rst_n`` alone.         resets (``pix_sclk``
+     the divider would move that phase                                                         phase kept through a
+     unseen.                                                                                   core reset and an
+                                                                                               initialization)
+R5   With a 0.2 to 0.5 ns macro clock lead,  serious   The macro clock pins are on their own   clock-tree run record
+     a register beside a macro (clock to               ungated branch, leading the registers   (measured lead, hold
+     output 0.35 ns) misses the 1.05 ns                by at least 0.9 ns at the slow corner   slack on every macro
+     hold of ``A_DIN`` and ``A_BM`` at the             and about 0.45 ns at the fast corner.   input at both corners)
+     slow corner by 0.24 to 0.54 ns, on                Remaining misses get delay cells in
+     about 2,800 pins.                                 the channels.
+R6   The platform places the pad rows 140    serious   Each die side adds 360 um to the core,  CI floorplan check
+     um inside the die edge and the pads               so a 2,730 um core needs a die of       (utilization, core and
+     are 180 um deep, so a 3,250 um die                about 3,450 um. Both are set at RTL     die size)
+     leaves at most a 2,577 um core, where             freeze from 53% utilization.
+     the planned content reaches 59.5%
+     utilization against 53%.
+R7   The two monitor sites and 16 lane pads  moderate  Lanes 16 to 31 take the 16 south sites  CI floorplan check (pin
+     need 1,440 um, which does not fit in              next to the monitor sites, and lanes 0  sides and order)
+     the western half of the south side                to 15 the 16 west sites nearest the
+     (about 1,400 um).                                 corner.
+R8   MBIST could be started at any time. A   moderate  A start is refused with ERROR while     testbench run mbist
+     start during readout overwrote both               ``tim_busy`` is high, a frame is on     (start during readout
+     tables and the frames in flight,                  the link or a table command runs. The   refused and frame
+     stalled the pipe and broke the rule of            controller holds ``A_MEN`` and          intact, then a passing
+     no access one cycle on each side of an            ``A_BIST_MEN`` low for one cycle on     run and an injected
+     ``A_BIST_EN`` change, with no error.              each side of every ``A_BIST_EN``        failure)
+                                                       change.
+R9   A table fill took one pipe cycle per    moderate  The pipe has priority at the tables,    testbench run
+     write, so a 1,024-write gain fill                 and host accesses and fills use only    ring_tables (fill during
+     stalled the pipe for 1,024 cycles and             cycles in which the pipe reads          readout, every frame
+     overflowed even 12-entry staging after            nothing. A staging overflow sets a      checked), testbench run
+     about 576 cycles.                                 sticky error on ``tim_error``, cleared  errors (overflow forced
+                                                       from the ring or by an initialization.  by ``PIPE_HOLD``)
+R10  An initialize request during readout    moderate  A request during a shift keeps          testbench run resets
+     cleared the receivers part-way through            ``tim_busy`` high and takes effect      (request in mid-shift,
+     a 12-bit count while ``pix_sclk`` ran,            when the shift ends. The interrupted    acknowledge, busy and
+     misaligning every later pixel of the              frame is discarded.                     the next frame checked)
+     frame.
+C1   A core reset from the ring can corrupt  serious   The request is synchronized to          testbench run resets
+     the gain and dead-time tables. The                ``core_clk``, and every ``A_MEN`` and   (frames after a
+     asynchronous clear of the registers               ``A_BIST_MEN`` is held low from         mid-frame core reset
+     behind ``A_ADDR`` and ``A_MEN`` comes             normally timed registers for two        correct without a
+     at an arbitrary time against                      cycles before the reset and until one   reload), testbench run
+     ``A_CLK``, so a selected macro can see            cycle after its release, so the tables  ring_tables
+     its inputs change inside the setup and            are kept. ``rst_n`` still clears at an
+     hold window and write or disturb a                arbitrary time, so the tables must be
+     word.                                             loaded after it.
+===  ======================================  ========  ======================================  ========================
+
+2. Checked and Found Sound
+==========================
+
+The reviews recomputed the frame arithmetic (6,144 bits per chain, 24,576 cycles, 10,925 link words), the pipe stages
+and widths, the write and read layout of the tables and frame buffer, the SRAM read budgets (about 0.5 to 0.9 ns of
+slack with a buffer at each ``A_DOUT`` pin), the 1.6% IR-drop limit, the partial-load power of 57.5% when idle is at
+15%, every staging depth from 4 to 12, the count of 92 pad sites, and that each of the three timing modes can be
+constrained within the sign-off limits. No fault was found in these.
