@@ -55,3 +55,45 @@ sdc  = ["constraints/roc_chip_scan_shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc  = ["constraints/roc_chip_mbist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_buf_4"
+
+# The board load of 5 pF lies above the output pads' Liberty limit of
+# 2.1 pF, and inside the 15 pF range of their delay tables.
+[[timing.macro_pin]]
+name   = ["g_pad_lnk_dout*/pad", "u_pad_lnk_clk/pad", "u_pad_lnk_valid/pad", "u_pad_pix_sclk/pad",
+          "u_pad_pix_swap/pad", "u_pad_ring_dout/pad", "u_pad_tim_busy/pad", "u_pad_tim_error/pad",
+          "u_pad_tim_init_ack/pad"]
+reason = "output pads drive the 5 pF board load, inside their delay tables"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_ring_node.core_request", "u_core.u_regs.ring_ack",
+          "u_core.u_ring_node.core_reset", "u_core.u_clocks.core_in_reset"]
+reason = "handshake request and acknowledge, the ring core reset bit and core_in_reset, each into a roc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_ring_node.packet_q"]
+reason = "request fields are held while the request is high and taken after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_regs.ring_rdata", "u_core.u_regs.ring_error"]
+reason = "answer fields are held while the acknowledge is high and taken after its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous reset into the three reset synchronizers"
