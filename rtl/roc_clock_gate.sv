@@ -1,0 +1,20 @@
+// ============================================================================
+// roc_clock_gate.sv -- integrated clock gate wrapper
+// ============================================================================
+
+module roc_clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic test_enable,
+    output logic gated_clk
+);
+
+    (* keep *)
+    sg13g2_slgcp_1 u_cell (
+        .GATE (enable),
+        .SCE  (test_enable),
+        .CLK  (clk),
+        .GCLK (gated_clk)
+    );
+
+endmodule
