@@ -572,10 +572,22 @@ served within 32 cycles plus the band-select register, before its next pixel arr
 one waiting pixel in normal operation, and 16 cycles in every 48 stay free for host accesses and fills.
 
 Depth beyond that only covers a pipe that takes nothing. With every FIFO holding one pixel, a depth of D overflows at
-the D-th push after the pipe stops, so a stop of up to about D x 48 core cycles loses nothing (384 cycles at the
-default depth of 8, 576 at 12). Each entry is 12 flip-flops in each of 32 lanes, so one step of depth is 384
-flip-flops and their read-mux cells, about 800 cells. ``STAGE_DEPTH`` is a parameter of ``roc_core``, 8 by default,
-and is set once after the first synthesis to bring the cell count nearest 32,000.
+the D-th push after the pipe stops, so a stop of up to about D x 48 core cycles loses nothing (384 cycles at a
+depth of 8, 576 at 12). Each entry is 12 flip-flops in each of 32 lanes, so one step of depth is 384 flip-flops and
+their read-mux cells, about 1,700 mapped cells.
+
+``STAGE_DEPTH`` is a parameter of ``roc_core`` and was set after the first synthesis to bring the cell count nearest
+32,000. The count is of standard cells without pads, macros, buffers and tie cells, since the buffers are removed and
+rebuilt by repair. The flow's synthesis gave the counts below.
+
+=============  ==================  =====================  ==============
+STAGE_DEPTH    Standard cells      Buffers and ties       Logic cells
+=============  ==================  =====================  ==============
+8              27,305              3,385                  23,920
+12             34,649              3,860                  30,789
+=============  ==================  =====================  ==============
+
+Depth 12, the largest accepted, comes nearest to 32,000 and is the default.
 
 9.7 IR Drop
 -----------

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module roc_core #(
-    parameter int STAGE_DEPTH = 8
+    parameter int STAGE_DEPTH = 12
 ) (
     input  logic        core_clk,
     input  logic        ring_clk,

@@ -97,3 +97,12 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "asynchronous reset into the three reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Power workload
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "full_load_from_ns"
+to_ns    = "full_load_to_ns"
