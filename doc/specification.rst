@@ -276,9 +276,9 @@ buffer f mod 2. Each pixel is one masked write of its 16-bit slot.
 
 Row r of a frame is complete when 128(r + 1) pixel writes of that frame have been made. The packer then reads the 32
 words of row r in order, so the reader runs one row behind the writer. Because the bank is r[1:0], reader and writer
-are in different macros in every cycle of normal operation. The read selects one of eight macros by a registered
-one-hot select, registers the word in the read spine between the macro columns and registers it once more on its way
-east to the packer. The packer sends the frame number, the 16,384 pixels in row-major order and the CRC-32 as
+are in different macros in every cycle of normal operation. The two macros that face one pin channel (m and m + 2)
+share a read register in that channel, behind a registered one-hot select of the two. The four channel registers meet
+in one more register, which carries the word east to the packer. The packer sends the frame number, the 16,384 pixels in row-major order and the CRC-32 as
 10,925 words of 24 bits. ``lnk_valid`` is low in the gaps while the packer waits for a row, and the next frame's
 header follows the last word of the frame before it.
 
@@ -294,9 +294,9 @@ Stage    Work
 1        Band winner registered: raw count, lane j, row = index/4, column = 4j + index mod 4. Dead-time address
          raw[11:4], gain bank row[1:0], gain address {row[6:2], j} and slot index mod 4 registered
 2        Dead-time and gain macros read
-3        Read data registered beside the macros: dead-time word {slope[15:0], base[15:0]}, gain word of the
-         selected bank through a one-hot AND-OR select of the four banks
-4        Gain slot selected. Interpolation base + ((slope x raw[3:0]) >> 4) as a 17-bit sum, saturated to 0xFFFF
+3        Read data registered beside the macros: dead-time word {slope[15:0], base[15:0]}, and the gain word in
+         the register of the pin channel of its bank (banks k and k + 2 share a channel)
+4        Gain channel and slot selected. Interpolation base + ((slope x raw[3:0]) >> 4) as a 17-bit sum, saturated to 0xFFFF
 5        Gain multiply lin[15:0] x gain[14:0], first half
 6        Gain multiply, second half, 31-bit product
 7        (product + 0x2000) >> 14, saturated to 0xFFFE, replaced by 0xFFFF when masked. Write address, data, slot
@@ -307,7 +307,7 @@ Stage    Work
 
 Ahead of the pipe, a count is pushed into staging at the ``div4_clk`` edge that captures its last bit and reaches the
 band select register in the next ``core_clk`` cycles. The read path of the frame buffer takes three cycles from the
-read address register to the packer's input: select and macro read, read spine register, second register east.
+read address register to the packer's input: macro read, channel register, register toward the packer.
 
 7. Memories
 ===========
@@ -403,7 +403,7 @@ Dead-time macro            x 300 to 717, y 1,010 to 1,129             R0, pins f
 Macro rows 1 and 2         x 800 to 2,470, y 250 to 983               gain banks, two columns, channel y 586 to 646
 Macro rows 3 and 4         x 800 to 2,470, y 993 to 1,726             frame macros, channel y 1,329 to 1,389
 Macro rows 5 and 6         x 800 to 2,470, y 1,736 to 2,469           frame macros, channel y 2,072 to 2,132
-Read spine                 x 1,584 to 1,686, y 993 to 2,469           frame read select and spine registers
+Read spine                 x 1,584 to 1,686, y 993 to 2,469           frame read select toward the packer
 East strip                 x 2,470 to 2,730                           ``roc_packer``, ``lnk_clk_q`` beside its pad
 North strip, west column   y 2,469 to 2,730, and x 250 to 800         ``roc_timing``, ``roc_ring_node``,
                            above the dead-time macro                  ``roc_regs``, ``roc_mbist``
@@ -491,13 +491,14 @@ Macro clock lead after OCV (0.9 ns less 5% of both      +0.750      +0.750      
 branches)
 Buffer at the ``A_DOUT`` pin                            -0.300      -0.300      -0.300
 Wire to the read register                               -0.400      -0.700      -0.100
-One-hot AND-OR select (4 banks, 8 macros, none)         -0.550      -0.650      0.000
+One-hot AND-OR select of the two macros of a channel     -0.400      -0.400      0.000
 Register setup                                          -0.300      -0.300      -0.300
-Slack (estimate)                                        0.890       0.490       4.008
+Slack (estimate)                                        1.040       0.740       4.008
 ======================================================  ==========  ==========  ==========
 
 Without the lead, the 1024x64 read leaves 1.69 ns for wire, select and setup, which is why its registers sit in the
-pin channels and the frame select reaches across four rows only through the spine. The dead-time read has ample
+pin channels and select only between the two macros that face each channel. A first placement with one register
+behind an eight-way select missed by 6.3 ns at ideal clocks, because the select gates drove wires across four rows. The dead-time read has ample
 margin.
 
 9.4 Macro Clock Lead and Hold

@@ -137,49 +137,69 @@ module roc_frame_buf (
   endgenerate
 
   // ==========================================================================
-  // Read spine and the stage toward the packer
+  // Pair read registers and the stage toward the packer
   // ==========================================================================
 
-  logic [7:0]  read_select;
-  logic        spine_valid;
-  logic        spine_clk;
-  logic        output_clk;
-  logic [63:0] spine_next;
-  logic [63:0] spine_data;
+  // Macros m and m + 2 face one pin channel, so each of the four channels
+  // holds its own read register (pairs 0, 1, 4, 5 with 2, 3, 6, 7). The
+  // four channel registers meet in the register toward the packer, which
+  // keeps the wire across the macro columns out of the macro read path.
+  logic [7:0]       read_select;
+  logic [3:0]       pair_valid;
+  logic             spine_valid;
+  logic [3:0]       pair_clk;
+  logic             output_clk;
+  logic [3:0][63:0] pair_next;
+  logic [3:0][63:0] pair_data;
+  logic [63:0]      spine_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_select <= 8'd0;
-      spine_valid <= 1'b0;
+      pair_valid  <= 4'd0;
       read_valid  <= 1'b0;
     end else if (frame_clear) begin
       read_select <= 8'd0;
-      spine_valid <= 1'b0;
+      pair_valid  <= 4'd0;
       read_valid  <= 1'b0;
     end else begin
       read_select <= read_issue;
-      spine_valid <= |read_select;
+      pair_valid  <= {read_select[5] | read_select[7], read_select[4] | read_select[6],
+                      read_select[1] | read_select[3], read_select[0] | read_select[2]};
       read_valid  <= spine_valid;
     end
   end
 
-  // Only the one-hot AND-OR sits between DOUT and the spine register
+  assign spine_valid = |pair_valid;
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < 4; pair++) begin : g_pair
+      localparam int LOW  = 4 * (pair / 2) + (pair % 2);
+      localparam int HIGH = LOW + 2;
+
+      // Only the one-hot AND-OR sits between DOUT and the pair register
+      assign pair_next[pair] = (macro_dout[LOW] & {64{read_select[LOW]}}) |
+                               (macro_dout[HIGH] & {64{read_select[HIGH]}});
+
+      roc_clock_gate u_gate_pair (
+        .clk         (clk),
+        .enable      (read_select[LOW] || read_select[HIGH]),
+        .test_enable (test_scan_en),
+        .gated_clk   (pair_clk[pair])
+      );
+
+      always_ff @(posedge pair_clk[pair]) begin
+        pair_data[pair] <= pair_next[pair];
+      end
+    end
+  endgenerate
+
   always_comb begin
     spine_next = 64'd0;
-    for (int index = 0; index < 8; index++) begin
-      spine_next = spine_next | (macro_dout[index] & {64{read_select[index]}});
+    for (int index = 0; index < 4; index++) begin
+      spine_next = spine_next | (pair_data[index] & {64{pair_valid[index]}});
     end
-  end
-
-  roc_clock_gate u_gate_spine (
-    .clk         (clk),
-    .enable      (|read_select),
-    .test_enable (test_scan_en),
-    .gated_clk   (spine_clk)
-  );
-
-  always_ff @(posedge spine_clk) begin
-    spine_data <= spine_next;
   end
 
   roc_clock_gate u_gate_output (
@@ -190,7 +210,7 @@ module roc_frame_buf (
   );
 
   always_ff @(posedge output_clk) begin
-    read_data <= spine_data;
+    read_data <= spine_next;
   end
 
   // ==========================================================================

@@ -141,14 +141,18 @@ module roc_gain_table (
   endgenerate
 
   // ==========================================================================
-  // Read register beside the banks
+  // Read registers beside the banks
   // ==========================================================================
 
-  logic [3:0]  read_select;
-  logic        host_pending;
-  logic        read_clk;
-  logic [63:0] read_next;
-  logic [63:0] read_data;
+  // Banks k and k + 2 face one pin channel, so each channel holds its own
+  // read register. The pair is chosen behind the registers, which keeps the
+  // wire between the two columns out of the macro read path.
+  logic [3:0]       read_select;
+  logic             pair_select;
+  logic             host_pending;
+  logic [1:0]       pair_clk;
+  logic [1:0][63:0] pair_next;
+  logic [1:0][63:0] pair_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,27 +166,36 @@ module roc_gain_table (
     end
   end
 
-  // Only the one-hot AND-OR sits between DOUT and the read register
-  always_comb begin
-    read_next = 64'd0;
-    for (int index = 0; index < 4; index++) begin
-      read_next = read_next | (bank_dout[index] & {64{read_select[index]}});
+  // Only the one-hot AND-OR sits between DOUT and the read registers
+  genvar pair;
+  generate
+    for (pair = 0; pair < 2; pair++) begin : g_pair
+      assign pair_next[pair] = (bank_dout[pair] & {64{read_select[pair]}}) |
+                               (bank_dout[pair+2] & {64{read_select[pair+2]}});
+
+      roc_clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_select[pair] || read_select[pair+2]),
+        .test_enable (test_scan_en),
+        .gated_clk   (pair_clk[pair])
+      );
+
+      always_ff @(posedge pair_clk[pair]) begin
+        pair_data[pair] <= pair_next[pair];
+      end
+    end
+  endgenerate
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_select <= 1'b0;
+    end else if (|read_select) begin
+      pair_select <= read_select[1] || read_select[3];
     end
   end
 
-  roc_clock_gate u_gate_read (
-    .clk         (clk),
-    .enable      (|read_select),
-    .test_enable (test_scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
-    read_data <= read_next;
-  end
-
-  assign pipe_rdata = read_data;
-  assign host_rdata = read_data;
+  assign pipe_rdata = pair_data[pair_select];
+  assign host_rdata = pair_data[pair_select];
 
   assign busy = host_armed || host_pending || host_rvalid;
 
