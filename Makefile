@@ -51,8 +51,22 @@ place:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
+# The check must pass on the placed design and fail on a copy with
+# planted faults.
 floorplan-check: place
-	openroad -no_init -exit scripts/check_floorplan.tcl
+	mkdir -p build/floorplan_check
+	FLOORPLAN_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit \
+	  scripts/check_floorplan.tcl > build/floorplan_check/good.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|FLOORPLAN)' build/floorplan_check/good.log; \
+	  test $$status -eq 0
+	FLOORPLAN_ODB=$(RESULTS)/3_place.odb BAD_ODB=build/floorplan_check/bad.odb \
+	  openroad -no_init -exit tests/cases/floorplan_bad.tcl > build/floorplan_check/plant.log 2>&1
+	if FLOORPLAN_ODB=build/floorplan_check/bad.odb openroad -no_init -exit \
+	  scripts/check_floorplan.tcl > build/floorplan_check/bad.log 2>&1; then \
+	  echo "floorplan check passed a database with planted faults"; exit 1; fi
+	grep -E '^FAIL|^FLOORPLAN' build/floorplan_check/bad.log
+
+include flow/image.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -65,6 +65,11 @@ create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 # created anew must then be propagated.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
+} else {
+    # Before the tree, the SRAM clock pins take the planned lead of their
+    # own branch over the register tree (0.9 ns at the slow corner), so
+    # placement and repair see the read paths as the tree will build them.
+    set_clock_latency -0.9 [get_pins -hierarchical */A_CLK]
 }
 
 set_clock_uncertainty -setup 0.30 [all_clocks]
@@ -137,6 +142,13 @@ set core_clocks [get_clocks {core_clk div2_clk div4_clk}]
 set_max_delay 9.708 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_clocks
 set_max_delay 9.708 -ignore_clock_latency -from $core_clocks -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to $core_clocks
+
+# The request fields are launched with req or earlier and held until ack
+# returns. The core reads them only after req has passed both stages of
+# its synchronizer, two core_clk edges after req reaches the first, so
+# these paths are bounded to two core_clk periods.
+set_max_delay 19.416 -ignore_clock_latency \
+    -from [get_cells -hierarchical *u_ring_node/packet_q*] -to $core_clocks
 set_false_path -hold -from $core_clocks -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------

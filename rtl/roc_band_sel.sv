@@ -30,23 +30,55 @@ module roc_band_sel #(
   // Round-robin grant, starting after the last served lane
   // ==========================================================================
 
-  logic [3:0]  last_lane;
-  logic [15:0] after_last;
   logic [15:0] request_after;
   logic [15:0] grant;
   logic [3:0]  grant_lane;
   logic        any_request;
   logic        load;
 
-  assign after_last    = ~((16'd2 << last_lane) - 16'd1);
-  assign request_after = head_valid & after_last;
-  assign any_request   = |head_valid;
+  // Requests are registered, so the pointer compare in the lanes stays out
+  // of the grant path. A lane popped in this cycle is masked for the next,
+  // because its registered request still shows the entry just taken.
+  logic [15:0] request_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= 16'd0;
+    end else if (frame_clear) begin
+      request_q <= 16'd0;
+    end else begin
+      request_q <= head_valid & ~pop;
+    end
+  end
+
+  // First requesting lane after the last served one, else the first of
+  // all. Both picks use prefix ORs, which stay shallow, and the mask of the
+  // lanes after the last served one is kept in a register.
+  logic [15:0] after_last_q;
+  logic [15:0] first_after;
+  logic [15:0] first_any;
+  logic [15:0] after_grant;
+
+  assign request_after = request_q & after_last_q;
+  assign any_request   = |request_q;
 
   always_comb begin
-    if (|request_after) begin
-      grant = request_after & (~request_after + 16'd1);
-    end else begin
-      grant = head_valid & (~head_valid + 16'd1);
+    logic seen_after;
+    logic seen_any;
+    logic seen_grant;
+    seen_after = 1'b0;
+    seen_any   = 1'b0;
+    seen_grant = 1'b0;
+    for (int lane = 0; lane < 16; lane++) begin
+      first_after[lane] = request_after[lane] && !seen_after;
+      first_any[lane]   = request_q[lane] && !seen_any;
+      seen_after        = seen_after || request_after[lane];
+      seen_any          = seen_any || request_q[lane];
+    end
+    grant = (|request_after) ? first_after : first_any;
+    for (int lane = 0; lane < 16; lane++) begin
+      after_grant[lane] = seen_grant;
+      seen_grant        = seen_grant || grant[lane];
     end
   end
 
@@ -69,14 +101,14 @@ module roc_band_sel #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       winner_valid <= 1'b0;
-      last_lane    <= 4'd0;
+      after_last_q <= 16'hFFFE;
     end else if (frame_clear) begin
       winner_valid <= 1'b0;
-      last_lane    <= 4'd0;
+      after_last_q <= 16'hFFFE;
     end else if (load) begin
       winner_valid <= any_request;
       if (any_request) begin
-        last_lane <= grant_lane;
+        after_last_q <= after_grant;
       end
     end
   end
@@ -111,6 +143,6 @@ module roc_band_sel #(
     winner_buffer <= select_buffer;
   end
 
-  assign busy = winner_valid || any_request;
+  assign busy = winner_valid || any_request || (|head_valid);
 
 endmodule

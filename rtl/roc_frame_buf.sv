@@ -251,7 +251,18 @@ module roc_frame_buf (
     end
   endgenerate
 
-  assign rows_complete = row_count[read_buffer];
+  // Registered, so the count compare in the packer starts from a flop. The
+  // value is cleared with the release of a frame, because the reader turns
+  // to the other buffer on the next edge and must not see the old count.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_complete <= 8'd0;
+    end else if (frame_clear || frame_release) begin
+      rows_complete <= 8'd0;
+    end else begin
+      rows_complete <= row_count[read_buffer];
+    end
+  end
 
   assign busy = (|read_select) || spine_valid || read_valid;
 

@@ -124,11 +124,32 @@ module roc_packer (
   assign last_address = (read_row == 7'd127) && (read_word == 5'd31);
   assign next_word    = accepted ? (read_word + 5'd1) : read_word;
   assign next_row     = (accepted && (read_word == 5'd31)) ? (read_row + 7'd1) : read_row;
-  assign more_reads   = frame_pending[read_buffer] && !all_issued && !(accepted && last_address) && !frame_release;
+  assign more_reads   = frame_pending[read_buffer] && !all_issued && !frame_release;
 
-  // A refused read is held and issued again in the next cycle
-  assign request_next = (read_req && !read_accept) ||
-                        (more_reads && (rows_complete > {1'b0, next_row}) && ((outstanding + 3'(accepted)) < 3'd3));
+  // The next request is worked out for both outcomes of the current one,
+  // and the acceptance, which comes late from the writer compare in the
+  // frame buffer, only picks between them. A refused read is held and
+  // issued again in the next cycle.
+  logic ready_same_row;
+  logic ready_next_row;
+  logic issue_if_accepted;
+  logic issue_if_idle;
+
+  assign ready_same_row    = rows_complete > {1'b0, read_row};
+  assign ready_next_row    = rows_complete > {1'b0, read_row + 7'd1};
+  assign issue_if_idle     = more_reads && ready_same_row && (outstanding < 3'd3);
+  assign issue_if_accepted = more_reads && !last_address && (outstanding < 3'd2) &&
+                             ((read_word == 5'd31) ? ready_next_row : ready_same_row);
+
+  always_comb begin
+    if (!read_req) begin
+      request_next = issue_if_idle;
+    end else if (read_accept) begin
+      request_next = issue_if_accepted;
+    end else begin
+      request_next = 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,6 +263,7 @@ module roc_packer (
   logic        start;
   logic        consume;
   logic [23:0] link_word;
+  logic [23:0] send_header;
 
   assign next_index = (consume_index == 2'd2) ? 2'd0 : (consume_index + 2'd1);
   assign current    = entry[consume_index];
@@ -282,13 +304,13 @@ module roc_packer (
   // The CRC covers header and pixel bits, so the tail word adds only its
   // first 16 bits and carries the top byte of the inverted remainder.
   assign crc_seed        = is_header ? 32'hFFFF_FFFF : crc;
-  assign crc_input       = is_header ? header[read_buffer] : pixel_word;
+  assign crc_input       = is_header ? send_header : pixel_word;
   assign crc_after_two   = crc_byte(crc_byte(crc_seed, crc_input[23:16]), crc_input[15:8]);
   assign crc_after_three = crc_byte(crc_after_two, crc_input[7:0]);
 
   always_comb begin
     if (is_header) begin
-      link_word = header[read_buffer];
+      link_word = send_header;
     end else if (is_tail) begin
       link_word = {pixel_word[23:8], ~crc_after_two[31:24]};
     end else if (is_crc) begin
@@ -347,6 +369,14 @@ module roc_packer (
           consume_lap <= !consume_lap;
         end
       end
+    end
+  end
+
+  // The header is copied into the div2 domain when the frame starts, so the
+  // buffer select of the reader stays out of the CRC path.
+  always_ff @(posedge sequence_clk) begin
+    if (start) begin
+      send_header <= header[read_buffer];
     end
   end
 

@@ -1,0 +1,116 @@
+# ============================================================================
+# config.mk -- OpenROAD flow settings for roc_chip
+# ============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROC_HOME := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = roc_chip
+export PLATFORM    = ihp-sg13g2
+
+export NUM_CORES ?= 8
+
+ifeq ($(strip $(PDK_ROOT)),)
+  $(error PDK_ROOT must point at the installed PDKs (ihp-sg13g2 below it))
+endif
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Both SRAMs come from the kit. The platform holds no 256x32 view, and one
+# source keeps LEF, Liberty and GDS of the two macros together.
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Pad views are named here, so the platform adds no second copy of them.
+export LOAD_ADDITIONAL_FILES = 0
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+                         $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+                         $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                         $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                         $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(cell).gds)
+
+PAD_SLOW_LIB  = $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+PAD_FAST_LIB  = $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+SRAM_SLOW_LIB = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
+SRAM_FAST_LIB = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PAD_SLOW_LIB) $(SRAM_SLOW_LIB)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PAD_FAST_LIB) $(SRAM_FAST_LIB)
+
+# Synthesis maps against the slow corner, where the period has to be met,
+# and reads the pads and SRAMs as black boxes from their Liberty views.
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(PAD_SLOW_LIB) $(SRAM_SLOW_LIB)
+
+# ABC would take input pads for buffers. The platform appends its own list.
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES      = $(sort $(wildcard $(ROC_HOME)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+ROC_SDC ?= $(ROC_HOME)/constraints/roc_chip_func.sdc
+export ROC_SDC
+export SDC_FILE = $(ROC_SDC)
+
+# Modules stay whole, so instances keep the RTL paths that the SDC and the
+# floorplan scripts look up, and equal registers of different lanes are
+# never merged.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The area script maps for delay and met the period where the speed script
+# did not. Its buffers are removed at the floorplan and rebuilt by repair.
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9708
+export REMOVE_ABC_BUFFERS     = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_SIDE       ?= 2730
+export CORE_RING_SPACE  = 40
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/die_area.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+
+# Signals stay on Metal1 to Metal5, supplies reach TopMetal2.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Every port ends on a pad, so no port buffer is wanted.
+export DONT_BUFFER_PORTS = 1
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO    = 10 10
+
+export PDN_TCL      = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pad_feeds.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Timing-driven mode strips every buffer before it starts and is steered
+# by ideal-clock timing of unstitched scan flops, so placement follows wire
+# length and routability, and repair_design runs after it.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY         ?= 0.60
+
+# Hold is repaired against both corners after the clock tree.
+export HOLD_SLACK_MARGIN = 0.03

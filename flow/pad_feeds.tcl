@@ -1,0 +1,192 @@
+# ============================================================================
+# pad_feeds.tcl -- core ring feeds from the ten core supply pads
+# ============================================================================
+
+# Every pad carries the pad ring's vdd and vss rails, and pdngen would tie
+# the core ring to the rails of every signal pad, while the supply pads'
+# own rails reach TopMetal2 and get no feed at all. So the ten feeds are
+# drawn here. The VDD ring is the outer line and the VSS ring the inner
+# one. A VDD pad feeds from its TopMetal2 vdd pin, over the vss rail, on
+# TopMetal2. A VSS pad feeds from its TopMetal1 vss rail, on TopMetal1
+# across the VDD ring on the north and south sides, and on TopMetal2 on
+# the east and west sides, where the ring sides are TopMetal1.
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set feed_width [expr {round(20.0 * $dbu)}]
+set clearance  [expr {round(5.0 * $dbu)}]
+set top_via    [$tech findVia TopVia2EWNS]
+set via_pitch  [expr {round(1.96 * $dbu)}]
+set via_margin [expr {round(0.95 * $dbu)}]
+
+# Side of the core that a pad faces
+proc pad_side {inst core} {
+  set box [$inst getBBox]
+  if {[$box yMax] <= [$core yMin]} {
+    return south
+  } elseif {[$box yMin] >= [$core yMax]} {
+    return north
+  } elseif {[$box xMax] <= [$core xMin]} {
+    return west
+  }
+  return east
+}
+
+# Shapes of a net on a layer, as {x1 y1 x2 y2 type}
+proc net_shapes {net layer} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getWireShapeType]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Array of TopVia2 cuts over a rectangle
+proc add_top_vias {swire via x1 y1 x2 y2 pitch margin} {
+  for {set x [expr {$x1 + $margin}]} {$x <= $x2 - $margin} {incr x $pitch} {
+    for {set y [expr {$y1 + $margin}]} {$y <= $y2 - $margin} {incr y $pitch} {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+    }
+  }
+}
+
+# Each feed: pad master, rail pin, pin layer, net, and the feed layer on
+# the north and south sides and on the east and west sides
+set feeds {
+  sg13g2_IOPadVdd vdd TopMetal2 VDD TopMetal2 TopMetal2
+  sg13g2_IOPadVss vss TopMetal1 VSS TopMetal1 TopMetal2
+}
+
+set feed_count 0
+foreach {master pin pin_layer_name net_name vertical_layer_name horizontal_layer_name} $feeds {
+  set net       [$block findNet $net_name]
+  set pin_layer [$tech findLayer $pin_layer_name]
+  set other_net [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set side [pad_side $inst $core]
+    set vertical [expr {$side eq "north" || $side eq "south"}]
+    set layer [$tech findLayer [expr {$vertical ? $vertical_layer_name : $horizontal_layer_name}]]
+
+    # Rail shape nearest the core
+    set pin_box {}
+    set pin_distance {}
+    foreach geometry [[$inst findITerm $pin] getGeometries] {
+      lassign $geometry geometry_layer rect
+      if {$geometry_layer ne $pin_layer} {
+        continue
+      }
+      switch $side {
+        south { set distance [expr {[$core yMin] - [$rect yMax]}] }
+        north { set distance [expr {[$rect yMin] - [$core yMax]}] }
+        west  { set distance [expr {[$core xMin] - [$rect xMax]}] }
+        east  { set distance [expr {[$rect xMin] - [$core xMax]}] }
+      }
+      if {$pin_distance eq {} || $distance < $pin_distance} {
+        set pin_distance $distance
+        set pin_box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    lassign $pin_box pin_x1 pin_y1 pin_x2 pin_y2
+
+    # Ring line of the net on this side, on the ring layer of the side
+    set ring_layer [$tech findLayer [expr {$vertical ? "TopMetal2" : "TopMetal1"}]]
+    set ring {}
+    foreach shape [net_shapes $net $ring_layer] {
+      lassign $shape x1 y1 x2 y2 type
+      if {$type ne "RING"} {
+        continue
+      }
+      if {($side eq "south" && $y2 <= [$core yMin]) || ($side eq "north" && $y1 >= [$core yMax]) || \
+          ($side eq "west" && $x2 <= [$core xMin]) || ($side eq "east" && $x1 >= [$core xMax])} {
+        set ring $shape
+      }
+    }
+    lassign $ring ring_x1 ring_y1 ring_x2 ring_y2
+
+    # Feed span from the rail to the far edge of the ring line
+    switch $side {
+      south { set low $pin_y1 ; set high $ring_y2 }
+      north { set low $ring_y1; set high $pin_y2 }
+      west  { set low $pin_x1 ; set high $ring_x2 }
+      east  { set low $ring_x1; set high $pin_x2 }
+    }
+
+    # Position along the pad: nearest the pad centre, clear of the other
+    # net's shapes on the feed layer
+    set blockers [net_shapes $other_net $layer]
+    set first [expr {($vertical ? $pin_x1 : $pin_y1)}]
+    set last  [expr {($vertical ? $pin_x2 : $pin_y2) - $feed_width}]
+    set centre [expr {($first + $last) / 2}]
+    set start {}
+    for {set step 0} {$step <= ($last - $first) / 2} {incr step $dbu} {
+      foreach candidate [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+        set free 1
+        foreach shape $blockers {
+          lassign $shape x1 y1 x2 y2
+          if {$vertical} {
+            set hit [expr {$x1 < $candidate + $feed_width + $clearance && $x2 > $candidate - $clearance && \
+                           $y1 < $high + $clearance && $y2 > $low - $clearance}]
+          } else {
+            set hit [expr {$y1 < $candidate + $feed_width + $clearance && $y2 > $candidate - $clearance && \
+                           $x1 < $high + $clearance && $x2 > $low - $clearance}]
+          }
+          if {$hit} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set start $candidate
+          break
+        }
+      }
+      if {$start ne {}} {
+        break
+      }
+    }
+    if {$start eq {}} {
+      utl::error FLW 920 "No room for the $net_name feed of pad [$inst getName]."
+    }
+    set end [expr {$start + $feed_width}]
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    if {$vertical} {
+      odb::dbSBox_create $swire $layer $start $low $end $high STRIPE
+    } else {
+      odb::dbSBox_create $swire $layer $low $start $high $end STRIPE
+    }
+
+    # Vias where the feed changes layer: at the rail and at the ring line
+    if {$layer ne $pin_layer} {
+      if {$vertical} {
+        add_top_vias $swire $top_via $start $pin_y1 $end $pin_y2 $via_pitch $via_margin
+      } else {
+        add_top_vias $swire $top_via $pin_x1 $start $pin_x2 $end $via_pitch $via_margin
+      }
+    }
+    if {$layer ne $ring_layer} {
+      if {$vertical} {
+        add_top_vias $swire $top_via $start $ring_y1 $end $ring_y2 $via_pitch $via_margin
+      } else {
+        add_top_vias $swire $top_via $ring_x1 $start $ring_x2 $end $via_pitch $via_margin
+      }
+    }
+    incr feed_count
+  }
+}
+
+if {$feed_count != 10} {
+  utl::error FLW 921 "Drew $feed_count core supply feeds, expected 10."
+}
+utl::info FLW 922 "Core ring fed from $feed_count supply pads."
