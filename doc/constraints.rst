@@ -113,16 +113,18 @@ E2   func, mbist     ``div2_clk`` and ``div4_clk`` on the  Each is a gated ``cor
                                                            edges follow from the phase counter   resets, which checks that
                                                            that drives the gate enables.         ``pix_sclk`` and ``lnk_clk`` keep
                                                                                                  their phase
-E3   func, mbist     ``set_max_delay`` 9.708 ns            Ring and core meet only at            sign-off check crossings
-                     ``-ignore_clock_latency`` and         ``roc_sync`` inputs (request,         (synchronizer entries for the four
-                     ``set_false_path -hold`` between      acknowledge, core reset bit,          controls, qualified entries for the
-                     ``ring_clk`` and ``core_clk``,        ``core_in_reset``) and at request     held fields). The fields are
-                     ``div2_clk``, ``div4_clk``, both      and answer fields that are held       registers that change only outside
-                     ways                                  while the handshake holds its         the handshake (the packet register
-                                                           request or acknowledge high. One      of ``roc_ring_node``, the answer
-                                                           ``core_clk`` period is shorter than   registers of ``roc_regs``), as the
-                                                           the two-stage synchronizer latency    Staurolite-ROC Interface, Section
-                                                           on either side.                       5.2, requires
+E3   func, mbist     ``set_max_delay`` 19.416 ns into the  Ring and core meet only at            sign-off check crossings
+                     core and 9.708 ns out of it,          ``roc_sync`` inputs (request,         (synchronizer entries for the four
+                     ``-ignore_clock_latency``, and        acknowledge, core reset bit,          controls, qualified entries for the
+                     ``set_false_path -hold`` between      ``core_in_reset``) and at request     held fields). The fields are
+                     ``ring_clk`` and ``core_clk``,        and answer fields that are held       registers that change only outside
+                     ``div2_clk``, ``div4_clk``, both      while the handshake holds its         the handshake (the packet register
+                     ways                                  request or acknowledge high. The      of ``roc_ring_node``, the answer
+                                                           core reads the request fields only    registers of ``roc_regs``), as the
+                                                           after the request has passed both     Staurolite-ROC Interface, Section
+                                                           stages of its ``core_clk``            5.2, requires
+                                                           synchronizer, two periods after it
+                                                           reaches the first.
 E4   func, mbist     ``set_max_delay`` 9.708 ns            ``rst_n`` has no clock and reaches    sign-off check crossings (reset
                      ``-ignore_clock_latency`` and         only the asynchronous inputs of the   entry), testbench run resets
                      ``set_false_path -hold`` from         three reset synchronizers. The bound

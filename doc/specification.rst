@@ -316,59 +316,19 @@ The macros are the PDK's single-port SRAMs with BIST ports. ``A_DLY`` is tied hi
 cycles with an access (pipe read, host access, frame write or read, MBIST operation). The macros and their use are
 listed below. Clock-to-output figures are the PDK's slow-corner Liberty values.
 
-====================  ======================================  =====  ================  ==========  =====================
-Use                   Macro                                   Count  Size (um)         Clock to    Accesses per frame
-                                                                                       DOUT, slow
-====================  ======================================  =====  ================  ==========  =====================
-Gain and flag table   ``RM_IHPSG13_1P_1024x64_c2_bm_bist``    4      784.48 x 336.46   7.35 ns     16,384 reads
-Frame buffer          ``RM_IHPSG13_1P_1024x64_c2_bm_bist``    8      784.48 x 336.46   7.35 ns     16,384 writes,
-                                                                                                   4,096 reads
-Dead-time table       ``RM_IHPSG13_1P_256x32_c2_bm_bist``     1      416.64 x 118.78   5.19 ns     16,384 reads
-====================  ======================================  =====  ================  ==========  =====================
-
-The macro instances are ``u_gain_table/g_bank[k].u_sram/u_macro`` (k = 0 to 3), ``u_frame_buf/g_macro[m].u_sram/u_macro``
-(m = 4 x buffer + bank, 0 to 7) and ``u_dt_table/u_sram/u_macro``, each inside the wrapper ``roc_sram_1024x64`` or
-``roc_sram_256x32``. For MBIST and the ``MBIST_RESULT`` register, the macros are numbered 0 to 3 for the gain banks,
-4 to 11 for the frame buffer (4 + 4 x buffer + bank) and 12 for the dead-time table.
-
-Every macro read is registered beside the macro, with at most a one-hot AND-OR select in front of the register, so
-the read registers sit in the pin channels (Section 9.3). The pipe has priority over the host at both tables. A host
-access or a table fill uses a cycle in which the pipe reads nothing, and during readout 16 of every 48 cycles are such
-cycles, so host accesses and fills never stall the pipe.
-
-MBIST runs March C- on every macro through its BIST port, from a controller that broadcasts one operation per cycle to
-13 collars. The controller holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle on each side of every change of
-``A_BIST_EN``, as the PDK datasheet of the macros requires. A run takes about 10,300 ``core_clk`` cycles and overwrites
-every table and frame word. The register interface is given in the Staurolite-ROC Interface, Section 8.
-
-8. Floorplan
-============
-
-8.1 Die, Core and Pad Ring
---------------------------
-
-The die and the core are square. The core side is set at RTL freeze from 53% utilization (cells and macros over the
-whole core, keep-out included), and the first estimate is 2,730 um (Section 9.1). Each side of the die adds 360 um
-to the core: a 70 um seal-ring offset, a 70 um bond pad, the 180 um pad cell and 40 um for the core ring and its
-spacing. The die is therefore about 3,450 um square, with the core origin at (360, 360) in die coordinates. Between
-the 180 um corner cells, each side has 2,810 um for pads, and the pads of a side are spread evenly along it with I/O
-filler between them, which also keeps supply pads from abutting other pads.
-
-The 92 pad sites are listed below by side, each in order from the corner named. Five ``VDD`` and five ``VSS`` pads are
-the only core feeds, and the four ``IOVDD`` and four ``IOVSS`` pads feed the pad ring.
-
 =======  ==========  =============================================================================================  =====
 Side     From        Order                                                                                          Sites
 =======  ==========  =============================================================================================  =====
-West     southwest   ``pix_din[0]`` to ``pix_din[15]``, ``VSS``, ``pix_sclk``, ``pix_swap``, ``VDD``, ``IOVSS``,    22
-                     ``IOVDD``
-South    southwest   two monitor sites (I/O filler, no connection), ``pix_din[16]`` to ``pix_din[31]``, ``VDD``,    22
-                     ``IOVSS``, ``IOVDD``, ``VSS``
-East     southeast   ``IOVSS``, ``lnk_dout[0]`` to ``[5]``, ``VDD``, ``lnk_dout[6]`` to ``[11]``, ``lnk_clk``,      30
-                     ``lnk_valid``, ``lnk_dout[12]`` to ``[17]``, ``VSS``, ``lnk_dout[18]`` to ``[23]``, ``IOVDD``
-North    northwest   ``VDD``, ``test_mode``, ``test_scan_en``, ``rst_n``, ``VSS``, ``ring_clk``, ``ring_din``,      18
-                     ``ring_dout``, ``IOVDD``, ``core_clk``, ``IOVSS``, ``tim_marker``, ``tim_init_req``, ``VDD``,
-                     ``tim_init_ack``, ``tim_busy``, ``tim_error``, ``VSS``
+West     southwest   ``pix_din[0]`` to ``pix_din[15]``, ``IOVDD``, ``pix_sclk``, ``VDD``, ``VSS``, ``pix_swap``,    22
+                     ``IOVSS``
+South    southwest   two monitor sites (I/O filler, no connection), ``pix_din[16]`` to ``pix_din[31]``,             22
+                     ``IOVDD``, ``VDD``, ``VSS``, ``IOVSS``
+East     southeast   ``lnk_dout[0]`` to ``[5]``, ``VSS``, ``lnk_dout[6]`` to ``[9]``, ``IOVDD``, ``lnk_dout[10]``,  30
+                     ``[11]``, ``lnk_clk``, ``lnk_valid``, ``lnk_dout[12]``, ``[13]``, ``IOVSS``, ``lnk_dout[14]``
+                     to ``[17]``, ``VDD``, ``lnk_dout[18]`` to ``[23]``
+North    northwest   ``test_mode``, ``test_scan_en``, ``VDD``, ``ring_clk``, ``ring_din``, ``ring_dout``, ``VSS``,  18
+                     ``IOVDD``, ``core_clk``, ``rst_n``, ``IOVSS``, ``VDD``, ``tim_marker``, ``tim_init_req``,
+                     ``tim_init_ack``, ``VSS``, ``tim_busy``, ``tim_error``
 =======  ==========  =============================================================================================  =====
 
 ``lnk_clk`` sits in the middle of the link lanes so that the lane-to-clock skew is even on both sides, and
@@ -380,8 +340,8 @@ outputs ``sg13g2_IOPadOut16mA`` (every output drives a 5 pF board load), and the
 ------------
 
 The southwest corner of the core is kept for the process and temperature monitor of the analog group, which is
-bonded through the two monitor sites. The keep-out is a square of one sixth of the core side (455 um for a 2,730 um
-core). It holds a placement blockage and a routing blockage on Metal1 to Metal5, and no Metal5 strap crosses it. Only
+bonded through the two monitor sites. The keep-out is a square of one sixth of the core side (453.6 um for the
+2,721.6 um core of the trial placement). It holds a placement blockage and a routing blockage on Metal1 to Metal5, and no Metal5 strap crosses it. Only
 TopMetal1 and TopMetal2 pass over it.
 
 8.3 Regions and Macro Rows
@@ -392,30 +352,31 @@ at the keep-out, so the receivers and the pipe are placed around it, and the mac
 edges facing channels that open west towards the pipe.
 
 =========================  =========================================  ================================================
-Region                     Position (first estimate, um)              Contents
+Region                     Position (trial placement, um)             Contents
 =========================  =========================================  ================================================
-Keep-out                   x 0 to 455, y 0 to 455                     nothing below TopMetal1
-South band                 x 455 to 2,470, y 0 to 250                 receivers of lanes 16 to 31, south band select
-West band                  x 0 to 250, y 455 to 2,730                 receivers of lanes 0 to 15, west band select
-Pipe                       x 250 to 800, y 250 to 1,000, outside      ``roc_corr``, table host ports
-                           the keep-out
-Dead-time macro            x 300 to 717, y 1,010 to 1,129             R0, pins facing south towards the pipe
-Macro rows 1 and 2         x 800 to 2,470, y 250 to 983               gain banks, two columns, channel y 586 to 646
-Macro rows 3 and 4         x 800 to 2,470, y 993 to 1,726             frame macros, channel y 1,329 to 1,389
-Macro rows 5 and 6         x 800 to 2,470, y 1,736 to 2,469           frame macros, channel y 2,072 to 2,132
-Read spine                 x 1,584 to 1,686, y 993 to 2,469           frame read select toward the packer
-East strip                 x 2,470 to 2,730                           ``roc_packer``, ``lnk_clk_q`` beside its pad
-North strip, west column   y 2,469 to 2,730, and x 250 to 800         ``roc_timing``, ``roc_ring_node``,
-                           above the dead-time macro                  ``roc_regs``, ``roc_mbist``
+Keep-out                   x 0 to 453.6, y 0 to 453.6                 nothing below TopMetal1
+Lanes and pipe             west of x 760 and south of y 250, around   receivers, band selects, ``roc_corr``, placed
+                           the keep-out                               by the placer from the pad and macro pins
+Dead-time macro            x 296.7 to 713.3, y 955 to 1,073.8         R0, pins facing south towards the pipe
+Macro rows 1 and 2         y 250 to 1,002.9, channel 586.5 to 666.5   gain banks 0 and 1 (row 1), 2 and 3 (row 2)
+Macro rows 3 and 4         y 1,022.9 to 1,775.8, channel 1,359.4 to   frame buffer 0, banks 0 and 1 (row 3), 2 and 3
+                           1,439.4                                    (row 4)
+Macro rows 5 and 6         y 1,795.8 to 2,548.8, channel 2,132.3 to   frame buffer 1, banks as in buffer 0
+                           2,212.3
+Macro columns              x 760 to 1,544.5 and 1,744.5 to 2,529.0    even bank or macro west, odd east
+Read spine                 x 1,544.5 to 1,744.5                       channel-register select toward the packer
+Packer strip               x 2,539.0 to 2,721.6                       ``roc_packer``, held there by a region
 =========================  =========================================  ================================================
 
-The two macro columns are 784.48 um wide with 101 um between them (x 800 to 1,584.48 and 1,685.52 to 2,470). Each
-row pair is placed MX below and R0 above, so that both pin edges (all signal pins of these macros are on one long
-edge, on Metal2) face a channel of 60 um, and pairs are stacked with 10 um between their supply edges. A pair is
-2 x 336.46 + 60 = 732.92 um tall, and three pairs reach y 2,468.76. The channels hold the read registers, the MBIST
-collars and the write registers. The west column of rows 3 to 6 holds buffer 0 (macros 4 to 7, bank 0 to the south)
-and the east column buffer 1 (macros 8 to 11). Channel widths are judged at global route, and remaining hold repair
-cells go into the channels.
+Each row pair is placed MX below and R0 above, so that both pin edges (all signal pins of these macros are on one
+long edge) face a channel of 80 um, and pairs are stacked with 20 um (two halos) between their supply edges. A pair
+is 2 x 336.46 + 80 = 752.92 um tall, and three pairs above the 250 um south band reach y 2,548.76. The channels hold
+the channel read registers, the MBIST collars and the write registers. The two macros that face one channel (m and
+m + 2 in the frame buffer, banks k and k + 2 in the gain table) share one read register there (Section 5). The spine
+between the columns is 200 um wide, because the channel-register select and the write data to the rows run through
+it, and a first placement with an 80 um spine overflowed there. The packer is held to the east strip by a placement
+region, since the placer otherwise pulled it into the spine. Channel widths are judged at global route, and remaining
+hold repair cells go into the channels.
 
 8.4 Power Grid
 --------------

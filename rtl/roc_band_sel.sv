@@ -91,7 +91,10 @@ module roc_band_sel #(
     end
   end
 
-  assign load = !frame_clear && (!winner_valid || take);
+  // frame_clear stays out of the pop, since the lanes give it priority over
+  // a pop and the winner register gives it priority over a load. That keeps
+  // the wide clear net off the grant path.
+  assign load = !winner_valid || take;
   assign pop  = load ? grant : 16'd0;
 
   // ==========================================================================
