@@ -33,7 +33,7 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # ----------------------------------------------------------------------------
 # Flow

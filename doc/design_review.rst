@@ -27,13 +27,13 @@ R2   The sign-off cell ceiling of 64,000,    minor     No change. The ceiling st
      synthesis, would pass a 96,000-cell               Size is met by setting ``STAGE_DEPTH``
      netlist against a planned 32,000.                 within 4 to 12 and is recorded by the
                                                        project's own cell count.
-R3   The core reset bit sat in ``roc_regs``  serious   The bit is held in ``roc_ring_node``    testbench run resets
-     on ``core_clk``. The reset cleared the            on the ring clock and joins ``rst_n``   (core reset in
+R3   The core reset bit sat in ``roc_regs``  serious   The bit is held in ``roc_ring_node``    testbench runs
+     on ``core_clk``. The reset cleared the            on the ring clock and joins ``rst_n``   core_reset (reset in
      bit and the core half of the ring                 at the core reset synchronizer. The     mid-frame, access in the
-     handshake, the ring side missed the               node completes that write itself and    first packet after
-     acknowledge, and the request was taken            answers core accesses with ERROR until  release, minimum length
-     again after every release, so the ring            the release. Minimum length three       from a random start
-     hung until ``rst_n``.                             ``ring_clk`` cycles.                    state)
+     handshake, the ring side missed the               node completes that write itself and    first cycle after it,
+     acknowledge, and the request was taken            answers core accesses with ERROR until  each core_clk phase of
+     again after every release, so the ring            the release. Minimum length three       pix_sclk) and
+     hung until ``rst_n``.                             ``ring_clk`` cycles.                    reset_sweep
 R4   The timing pins were timed against      moderate  The ``tim_*`` pins are timed against    sign-off timing in every
      ``div4_clk``, whose phase no pin                  ``pix_sclk`` at its pin. The dividers   mode, testbench run
      shows, and a core reset that restarted            are cleared by ``rst_n`` alone.         resets (``pix_sclk``
@@ -64,22 +64,22 @@ R8   MBIST could be started at any time. A   moderate  A start is refused with E
      ``A_BIST_EN`` change, with no error.              each side of every ``A_BIST_EN``        failure)
                                                        change.
 R9   A table fill took one pipe cycle per    moderate  The pipe has priority at the tables,    testbench run
-     write, so a 1,024-write gain fill                 and host accesses and fills use only    ring_tables (fill during
-     stalled the pipe for 1,024 cycles and             cycles in which the pipe reads          readout, every frame
-     overflowed even 12-entry staging after            nothing. A staging overflow sets a      checked), testbench run
-     about 576 cycles.                                 sticky error on ``tim_error``, cleared  errors (overflow forced
-                                                       from the ring or by an initialization.  by ``PIPE_HOLD``)
-R10  An initialize request during readout    moderate  A request during a shift keeps          testbench run resets
+     write, so a 1,024-write gain fill                 and host accesses and fills use only    ring_tables (fills
+     stalled the pipe for 1,024 cycles and             cycles in which the pipe reads          during readout with
+     overflowed even 12-entry staging after            nothing. A staging overflow sets a      every frame checked,
+     about 576 cycles.                                 sticky error on ``tim_error``, cleared  overflow forced by
+                                                       from the ring or by an initialization.  PIPE_HOLD)
+R10  An initialize request during readout    moderate  A request during a shift keeps          testbench run errors
      cleared the receivers part-way through            ``tim_busy`` high and takes effect      (request in mid-shift,
      a 12-bit count while ``pix_sclk`` ran,            when the shift ends. The interrupted    acknowledge, busy and
      misaligning every later pixel of the              frame is discarded.                     the next frame checked)
      frame.
-C1   A core reset from the ring can corrupt  serious   The request is synchronized to          testbench run resets
-     the gain and dead-time tables. The                ``core_clk``, and every ``A_MEN`` and   (frames after a
-     asynchronous clear of the registers               ``A_BIST_MEN`` is held low from         mid-frame core reset
-     behind ``A_ADDR`` and ``A_MEN`` comes             normally timed registers for two        correct without a
-     at an arbitrary time against                      cycles before the reset and until one   reload), testbench run
-     ``A_CLK``, so a selected macro can see            cycle after its release, so the tables  ring_tables
+C1   A core reset from the ring can corrupt  serious   The request is synchronized to          testbench run core_reset
+     the gain and dead-time tables. The                ``core_clk``, and every ``A_MEN`` and   (frame after a mid-frame
+     asynchronous clear of the registers               ``A_BIST_MEN`` is held low from         core reset checked
+     behind ``A_ADDR`` and ``A_MEN`` comes             normally timed registers for two        without a reload of the
+     at an arbitrary time against                      cycles before the reset and until one   tables)
+     ``A_CLK``, so a selected macro can see            cycle after its release, so the tables
      its inputs change inside the setup and            are kept. ``rst_n`` still clears at an
      hold window and write or disturb a                arbitrary time, so the tables must be
      word.                                             loaded after it.

@@ -112,5 +112,8 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         ?= 0.60
 
+# Setup repair follows repair_design, ahead of detailed placement.
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
 # Hold is repaired against both corners after the clock tree.
 export HOLD_SLACK_MARGIN = 0.03

@@ -34,7 +34,6 @@ module roc_band_sel #(
   logic [15:0] grant;
   logic [3:0]  grant_lane;
   logic        any_request;
-  logic        load;
 
   // Requests are registered, so the pointer compare in the lanes stays out
   // of the grant path. A lane popped in this cycle is masked for the next,
@@ -91,42 +90,54 @@ module roc_band_sel #(
     end
   end
 
-  // frame_clear stays out of the pop, since the lanes give it priority over
-  // a pop and the winner register gives it priority over a load. That keeps
-  // the wide clear net off the grant path.
-  assign load = !winner_valid || take;
-  assign pop  = load ? grant : 16'd0;
+  // Two winner slots, so that a lane is popped whenever a slot is free at
+  // the start of the cycle. The pop then never waits for the pipe's take,
+  // which keeps the take, the grant and the lane pointers out of one path.
+  // frame_clear stays out of the pop too: the lanes give it priority over a
+  // pop, and the slots give it priority over a load.
+  logic [1:0] held_q;
+  logic       push;
+  logic [1:0] held_after_take;
 
-  // ==========================================================================
-  // Winner register, held until taken
-  // ==========================================================================
+  assign push = (held_q != 2'd2) && any_request;
+  assign pop  = (held_q != 2'd2) ? grant : 16'd0;
+
+  assign held_after_take = held_q - 2'(take);
+  assign winner_valid    = (held_q != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      winner_valid <= 1'b0;
+      held_q       <= 2'd0;
       after_last_q <= 16'hFFFE;
     end else if (frame_clear) begin
-      winner_valid <= 1'b0;
+      held_q       <= 2'd0;
       after_last_q <= 16'hFFFE;
-    end else if (load) begin
-      winner_valid <= any_request;
-      if (any_request) begin
+    end else begin
+      held_q <= held_after_take + 2'(push);
+      if (push) begin
         after_last_q <= after_grant;
       end
     end
   end
 
-  logic        winner_clk;
+  // ==========================================================================
+  // Winner slots: the first drives the pipe, the second waits behind it
+  // ==========================================================================
+
+  logic        first_load;
+  logic        second_load;
+  logic        first_clk;
+  logic        second_clk;
   logic [11:0] select_count;
   logic [8:0]  select_index;
   logic        select_buffer;
+  logic [11:0] second_count;
+  logic [4:0]  second_lane;
+  logic [8:0]  second_index;
+  logic        second_buffer;
 
-  roc_clock_gate u_gate_winner (
-    .clk         (clk),
-    .enable      (load && any_request),
-    .test_enable (test_scan_en),
-    .gated_clk   (winner_clk)
-  );
+  assign first_load  = (take && (held_q == 2'd2)) || (push && (held_after_take == 2'd0));
+  assign second_load = push && (held_after_take == 2'd1);
 
   always_comb begin
     select_count  = 12'd0;
@@ -139,11 +150,39 @@ module roc_band_sel #(
     end
   end
 
-  always_ff @(posedge winner_clk) begin
-    winner_count  <= select_count;
-    winner_lane   <= {BAND, grant_lane};
-    winner_index  <= select_index;
-    winner_buffer <= select_buffer;
+  roc_clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (test_scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  roc_clock_gate u_gate_second (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (test_scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second_count  <= select_count;
+    second_lane   <= {BAND, grant_lane};
+    second_index  <= select_index;
+    second_buffer <= select_buffer;
+  end
+
+  always_ff @(posedge first_clk) begin
+    if (held_q == 2'd2) begin
+      winner_count  <= second_count;
+      winner_lane   <= second_lane;
+      winner_index  <= second_index;
+      winner_buffer <= second_buffer;
+    end else begin
+      winner_count  <= select_count;
+      winner_lane   <= {BAND, grant_lane};
+      winner_index  <= select_index;
+      winner_buffer <= select_buffer;
+    end
   end
 
   assign busy = winner_valid || any_request || (|head_valid);

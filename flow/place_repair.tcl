@@ -1,0 +1,11 @@
+# ============================================================================
+# place_repair.tcl -- setup repair after placement
+# ============================================================================
+
+# The placer leaves long nets on weak fanout buffers, and paths that cross
+# the core miss by up to about 1 ns at placement parasitics. Setup repair
+# here sizes and rebuffers them before detailed placement. Hold waits for
+# the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+report_worst_slack -max
