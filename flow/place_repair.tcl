@@ -9,3 +9,7 @@
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 report_worst_slack -max
+
+# Buffers from repair_design and repair_timing come without supply
+# connections, which the grid rules then give them.
+global_connect

@@ -63,6 +63,10 @@ registers (SRAM read data), with the worst at -0.199 ns:
    tns max -0.81
    wns max -0.19
 
+The floorplan check then found 8,362 supply pins of the buffers from ``repair_design`` and ``repair_timing`` on no
+net. ``global_connect`` at the end of the repair step connects them, and a rerun gave the same slack and utilization
+with every supply pin connected.
+
 The placed design meets the trial target. The remaining misses are SRAM reads that the clock tree's measured macro
 lead decides; they are judged again after the tree. The floorplan check passes on P7 with a utilization of 54.4%
 (809,894 um2 of cells and 3,216,842 um2 of macros over the 2,721.6 um core).

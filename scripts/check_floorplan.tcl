@@ -375,6 +375,48 @@ foreach inst $narrow_macros {
 }
 report $dt_ok "dead-time SRAM is R0 with its pins facing south to the pipe"
 
+# Macros inside the core, on the manufacturing grid, overlapping no other
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set all_macros [concat $wide_macros $narrow_macros]
+set illegal {}
+foreach inst $all_macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] ||
+      [$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend illegal [$inst getName]
+  }
+  foreach other $all_macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+        [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+      lappend illegal [$inst getName]
+    }
+  }
+}
+report [expr {[llength $illegal] == 0}] \
+  "SRAMs inside the core, on the grid, without overlap ([llength [lsort -unique $illegal]] illegal)"
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+# Every supply pin of a cell, macro or pad sits on a supply net
+set floating_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      lappend floating_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report [expr {[llength $floating_supplies] == 0}] \
+  "every supply pin on a supply net ([llength $floating_supplies] not[expr {[llength $floating_supplies] ? ", first [lindex $floating_supplies 0]" : ""}])"
+
 # ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
