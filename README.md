@@ -26,7 +26,7 @@ are not stitched, and the floorplan check holds only the flop types so far), the
 lead, routing, GDS, the full sign-off run, and the project's own power, clock-gating, four-state, scan-flush and
 TopMetal2 spacing scripts.
 
-Targets against measured results are listed below. Figures come from commit `FIGURE_COMMIT`, and each names the run
+Targets against measured results are listed below. Figures come from commit `b708010`, and each names the run
 that made it.
 
 | Target | Limit | Measured | Run |
