@@ -43,7 +43,7 @@ module roc_corr (
 );
 
   // ==========================================================================
-  // Carry-save helpers
+  // Carry-save adders
   // ==========================================================================
 
   // Each returns {carry, sum} of three rows. The widths hold every sum of the
