@@ -235,7 +235,9 @@ Unit                     Module                  Function
 Lane receivers           ``roc_lane_rx``         32 instances. Deserialize 12-bit counts, MSB first, on
                                                  ``div4_clk`` and stage ``STAGE_DEPTH`` of them per lane
 Band select              ``roc_band_sel``        2 instances (west lanes 0 to 15, south lanes 16 to 31).
-                                                 Round-robin choice of one ready lane, registered
+                                                 Round-robin choice among registered lane requests
+                                                 into two winner slots, so that a lane is popped
+                                                 whenever a slot is free
 Correction pipe          ``roc_corr``            dead-time lookup and interpolation, gain multiply, mask
                                                  flag, rounding and saturation
 Dead-time table          ``roc_dt_table``        1 x 256x32 SRAM, pipe read port and host port
