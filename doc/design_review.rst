@@ -7,8 +7,8 @@ Staurolite-ROC Design Review
 
 The architecture was reviewed before design work by working concrete cases through it: area and pad counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
-hazards. Findings R1 to R10 come from the review of the first architecture and C1 from a second review of the reset
-design. Each finding, its severity, the fix made to the architecture (or the reason for none) and the test or run
+hazards. Findings R1 to R10 come from the review of the first architecture and C1 to C5 from a second review of the
+plan. Each finding, its severity, the fix made to the architecture (or the reason for none) and the test or run
 that covers it are listed below.
 
 ===  ======================================  ========  ======================================  ========================
@@ -83,6 +83,35 @@ C1   A core reset from the ring can corrupt  serious   The request is synchroniz
      its inputs change inside the setup and            are kept. ``rst_n`` still clears at an
      hold window and write or disturb a                arbitrary time, so the tables must be
      word.                                             loaded after it.
+C2   An initialize request or a ring core    moderate  Open. The specification stops the link  none yet (listed as
+     reset cuts a frame short, and                     at the acknowledge and starts again     open)
+     lnk_valid is also low in the gaps                 with the header of frame 1, which a
+     between rows, so a receiver that                  receiver that issued the request can
+     counts words cannot find the next                 follow, but no boundary is visible on
+     header.                                           the link itself. The planned fix is a
+                                                       quiet time of at least 64 lnk_clk
+                                                       cycles before every header, which no
+                                                       gap inside a frame reaches, with the
+                                                       header sent directly before row 0.
+C3   If the forwarded clocks and the         serious   The specification fixes the core_clk    SDC edges, testbench
+     divided clocks of one divider rose on             edge of every divided and forwarded     check of the pix_sclk
+     different core_clk edges, the pixel               clock (pix_sclk with div4_clk, lnk_clk  and lnk_clk phase in
+     inputs would have 1.4 ns instead of a             with div2_clk), and the SDC declares    every run
+     full period, and an SDC that aligned              them with those edges.
+     them would hide it.
+C4   A marker arriving while MBIST owns the  serious   tim_busy is high for the whole MBIST    testbench run mbist
+     macros would swap the counters and                run, a marker then is lost and sets     (marker lost during a
+     lose the exposure.                                MARKER_LOST, and a marker and a start   run)
+                                                       in one cycle give the marker and an
+                                                       ERROR for the start.
+C5   The number of pix_sclk cycles from      serious   Partly. The interface fixes the delay   testbench runs (one
+     pix_swap to the first bit of a frame              (the first bit follows the edge at      delay); a delay setting
+     was not defined, so the bench and the             which the pixel chip sees pix_swap)     is open
+     RTL could agree on one reading while              and the bench models it. A ring
+     the pixel chip follows another.                   register that sets the delay, tested
+                                                       at each value, is open, since the
+                                                       pixel chip's datasheet is not among
+                                                       the project's references.
 ===  ======================================  ========  ======================================  ========================
 
 2. Checked and Found Sound

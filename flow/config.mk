@@ -117,3 +117,18 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Hold is repaired against both corners after the clock tree.
 export HOLD_SLACK_MARGIN = 0.03
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
+# eight sinks at most and long root wires are buffered every 100 um.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Timing is repaired in the hook, after the SDC has been read again with
+# propagated clocks. The SDC path is passed as ROC_SDC, since SDC_FILE is
+# no longer set at this stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

@@ -24,7 +24,9 @@ constraint checks on the placed database), the cell count and `STAGE_DEPTH`, and
 period. Open: the mutant bar (listed in `signoff/pending`), scan chain stitching (flops are scan flops, the chains
 are not stitched, and the floorplan check holds only the flop types so far), the clock tree with the macro clock
 lead, routing, GDS, the full sign-off run, and the project's own power, clock-gating, four-state, scan-flush and
-TopMetal2 spacing scripts.
+TopMetal2 spacing scripts. Two review findings are open (C2 and C5 in
+`doc/design_review.rst`): the link has no frame boundary that a receiver can find after a cut frame, and the delay
+from `pix_swap` to the first bit is fixed rather than set from the ring.
 
 Targets against measured results are listed below. Figures come from commit `b708010`, and each names the run
 that made it.
