@@ -16,7 +16,7 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(NUM_CORES)
 
 .PHONY: all ci lock bench model-test synth floorplan place early \
-        floorplan-check signoff clean
+        floorplan-check clock-gating-check four-state-check signoff clean
 
 all: place
 
@@ -24,7 +24,7 @@ all: place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: lock model-test bench place early floorplan-check
+ci: lock model-test bench four-state-check place early floorplan-check clock-gating-check
 
 lock:
 	$(SIGNOFF) lock
@@ -65,6 +65,31 @@ floorplan-check: place
 	  scripts/check_floorplan.tcl > build/floorplan_check/bad.log 2>&1; then \
 	  echo "floorplan check passed a database with planted faults"; exit 1; fi
 	grep -E '^FAIL|^FLOORPLAN' build/floorplan_check/bad.log
+
+# Both checks must pass on the design and fail on their bad inputs from
+# tests/cases.
+clock-gating-check: place
+	mkdir -p build/clock_gating
+	CLOCK_GATING_ODB=$(RESULTS)/3_place.odb openroad -no_init -exit \
+	  scripts/check_clock_gating.tcl > build/clock_gating/good.log 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL|note|CLOCK)' build/clock_gating/good.log; \
+	  test $$status -eq 0
+	CLOCK_GATING_ODB=$(RESULTS)/3_place.odb BAD_ODB=build/clock_gating/bad.odb \
+	  openroad -no_init -exit tests/cases/clock_gating_bad.tcl > build/clock_gating/plant.log 2>&1
+	if CLOCK_GATING_ODB=build/clock_gating/bad.odb openroad -no_init -exit \
+	  scripts/check_clock_gating.tcl > build/clock_gating/bad.log 2>&1; then \
+	  echo "clock-gating check passed a database with flops moved to core_clk"; exit 1; fi
+	grep -E '^FAIL  flip-flops behind a clock gate' build/clock_gating/bad.log
+	grep -E '^FAIL  level-1 gates' build/clock_gating/bad.log
+	grep -E '^CLOCK' build/clock_gating/bad.log
+
+four-state-check:
+	mkdir -p build/four_state
+	scripts/check_four_state.sh
+	if tests/cases/four_state_bad.sh > build/four_state/bad.log 2>&1; then \
+	  echo "four-state check passed RTL with a register reset removed"; exit 1; fi
+	grep -m1 -E '^unknown at' build/four_state/bad.log
+	grep -E '^samples|^FOUR-STATE' build/four_state/bad.log
 
 include flow/image.mk
 

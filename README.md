@@ -23,8 +23,8 @@ testbench with the frame-rate figure, the constraints of all three modes (the ea
 constraint checks on the placed database), the cell count and `STAGE_DEPTH`, and the trial placement within 5% of the
 period. Open: the mutant bar (listed in `signoff/pending`), scan chain stitching (flops are scan flops, the chains
 are not stitched, and the floorplan check holds only the flop types so far), the clock tree with the macro clock
-lead, routing, GDS, the full sign-off run, and the project's own power, clock-gating, four-state, scan-flush and
-TopMetal2 spacing scripts. Two review findings are open (C2 and C5 in
+lead, routing, GDS, the full sign-off run, and the project's own power, scan-flush and TopMetal2 spacing
+scripts. The four-state check runs on the RTL only, not yet on the final netlist. Two review findings are open (C2 and C5 in
 `doc/design_review.rst`): the link has no frame boundary that a receiver can find after a cut frame, and the delay
 from `pix_swap` to the first bit is fixed rather than set from the ring.
 
@@ -45,7 +45,8 @@ that made it.
 | Static IR drop at full load | at most 1.6% on each rail | not run | - |
 | Idle standard-cell power | at most 15% of full load | not run | - |
 | Partial-load standard-cell power | at most 60% of full load | not run | - |
-| Flops behind clock gates | at least 90%, two levels | 99.3% (7,856 of 7,908), 6,710 behind two gates | query on the database of run P7; the project script is open |
+| Flops behind clock gates | at least 90%, two levels | 99.3% (7,856 of 7,908), 6,710 behind two gates, 9 level-1 and 479 level-2 gates | `make clock-gating-check` on run P7 |
+| No control output unknown after reset (four-state) | none unknown | 0 of 401 samples | `make four-state-check` (Icarus, RTL) |
 | DRC and LVS | clean | not run | - |
 
 Open items stand in `signoff/pending`. The main ones are the clock tree, routing, GDS and the full sign-off run in
@@ -80,6 +81,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the lock comparison, the model tests, `signoff run signoff/roc_chip.toml --only lock,design,bench,mutants,coverage`,
-synthesis and placement of the full chip, `signoff run --early` on the placed database, and the floorplan check, which
-must pass on the placed design and fail on a copy with planted faults. `make place` builds through detailed
+synthesis and placement of the full chip, `signoff run --early` on the placed database, the floorplan check, the
+clock-gating check and the four-state reset simulation. Each of the last three must pass on the design and fail on a
+bad input from `tests/cases/`. `make place` builds through detailed
 placement, `make place-image` draws the picture, and `make signoff` runs every check of `signoff`.
