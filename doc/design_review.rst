@@ -83,16 +83,13 @@ C1   A core reset from the ring can corrupt  serious   The request is synchroniz
      its inputs change inside the setup and            are kept. ``rst_n`` still clears at an
      hold window and write or disturb a                arbitrary time, so the tables must be
      word.                                             loaded after it.
-C2   An initialize request or a ring core    moderate  Open. The specification stops the link  none yet (listed as
-     reset cuts a frame short, and                     at the acknowledge and starts again     open)
-     lnk_valid is also low in the gaps                 with the header of frame 1, which a
-     between rows, so a receiver that                  receiver that issued the request can
-     counts words cannot find the next                 follow, but no boundary is visible on
-     header.                                           the link itself. The planned fix is a
-                                                       quiet time of at least 64 lnk_clk
-                                                       cycles before every header, which no
-                                                       gap inside a frame reaches, with the
-                                                       header sent directly before row 0.
+C2   An initialize request or a ring core    moderate  The packer sends a header only after    testbench link monitor
+     reset cuts a frame short, and                     the link has been quiet for 64 lnk_clk  in every run (quiet time
+     lnk_valid is also low in the gaps                 cycles, longer than any gap inside a    before each header, no
+     between rows, so a receiver that                  frame, and sends the first word of row  long gap inside a frame)
+     counts words cannot find the next                 0 right behind it, so a receiver finds  and its receiver that
+     header.                                           every header by the gap in front of     frames the stream by the
+                                                       it, also after a cut frame.             gaps alone
 C3   If the forwarded clocks and the         serious   The specification fixes the core_clk    SDC edges, testbench
      divided clocks of one divider rose on             edge of every divided and forwarded     check of the pix_sclk
      different core_clk edges, the pixel               clock (pix_sclk with div4_clk, lnk_clk  and lnk_clk phase in
@@ -104,14 +101,12 @@ C4   A marker arriving while MBIST owns the  serious   tim_busy is high for the 
      lose the exposure.                                MARKER_LOST, and a marker and a start   run)
                                                        in one cycle give the marker and an
                                                        ERROR for the start.
-C5   The number of pix_sclk cycles from      serious   Partly. The interface fixes the delay   testbench runs (one
-     pix_swap to the first bit of a frame              (the first bit follows the edge at      delay); a delay setting
-     was not defined, so the bench and the             which the pixel chip sees pix_swap)     is open
-     RTL could agree on one reading while              and the bench models it. A ring
-     the pixel chip follows another.                   register that sets the delay, tested
-                                                       at each value, is open, since the
-                                                       pixel chip's datasheet is not among
-                                                       the project's references.
+C5   The number of pix_sclk cycles from      serious   The interface fixes the sequence from   testbench pixel chip
+     pix_swap to the first bit of a frame              pix_swap to bit 0, and                  with each delay from 0
+     was not defined, so the bench and the             CONTROL.SWAP_DELAY adds 0 to 3          to 3 and SWAP_DELAY set
+     RTL could agree on one reading while              pix_sclk cycles that the pixel chip     to match, every frame
+     the pixel chip follows another.                   may take before its first bit, so the   checked
+                                                       receivers follow the chip's own delay.
 ===  ======================================  ========  ======================================  ========================
 
 2. Checked and Found Sound

@@ -63,9 +63,10 @@ sent MSB first, so bit b of pixel n is bit 12n + b of the chain (bit 0 of a pixe
 ------------------
 
 The ROC samples ``pix_din`` at every rising edge of ``pix_sclk``. ``pix_swap`` is launched at a rising edge and is high
-for exactly one ``pix_sclk`` cycle. The pixel chip samples ``pix_swap`` at the rising edge of ``pix_sclk``. After the
-edge at which it sees ``pix_swap`` high it drives bit 0 on every chain, moves on by one bit after each later rising
-edge, 6,144 bits in all, and then drives 0 until its next swap.
+for exactly one ``pix_sclk`` cycle. The pixel chip samples ``pix_swap`` at the rising edge of ``pix_sclk``. D rising
+edges after the edge at which it sees ``pix_swap`` high (D = ``CONTROL.SWAP_DELAY``, 0 after reset) it drives bit 0
+on every chain, moves on by one bit after each later rising edge, 6,144 bits in all, and then drives 0 until its next
+swap.
 
 The sequence of one frame is listed below, with the rising edges of ``pix_sclk`` at its pin numbered from the edge E0
 at which the ROC samples an accepted marker (Section 4.1). A cycle runs from one rising edge to the next.
@@ -75,15 +76,18 @@ Edge or cycle       Event
 ==================  ================================================================================================
 E0                  ``tim_marker`` sampled 1 after a 0 at E-1. Accepted when ``tim_busy`` is low in cycle E0 to E1
 cycle E1 to E2      ``pix_swap`` high. ``tim_busy`` high from E1
-E2                  the pixel chip sees ``pix_swap``. It drives bit 0 in cycle E2 to E3
-E3 + i              the ROC captures bit i of every chain, i = 0 to 6,143
-E6146               last bit captured (LSB of pixel 511)
-from E6147          ``tim_busy`` low, unless another busy condition holds (Section 4.2)
-E6147               earliest edge at which the next marker can be sampled and accepted
+E2                  the pixel chip sees ``pix_swap``. It drives bit 0 in cycle E2 + D to E3 + D
+E3 + D + i          the ROC captures bit i of every chain, i = 0 to 6,143
+E6146 + D           last bit captured (LSB of pixel 511)
+from E6147 + D      ``tim_busy`` low, unless another busy condition holds (Section 4.2)
+E6147 + D           earliest edge at which the next marker can be sampled and accepted
 ==================  ================================================================================================
 
-The shortest marker spacing is therefore 6,147 ``pix_sclk`` cycles (24,588 ``core_clk`` cycles). A timing system that
-raises the marker only after it has seen ``tim_busy`` low gets one or two cycles more.
+D is ``CONTROL.SWAP_DELAY`` (Section 6.2), the number of extra cycles that the pixel chip takes before its first bit,
+0 after reset. It is set once from the pixel chip's data, since a wrong value shifts every count by whole bits while
+the CRC stays valid. In the rest of this document edge numbers are given for D = 0. The shortest marker spacing is
+6,147 + D ``pix_sclk`` cycles (24,588 ``core_clk`` cycles at D = 0). A timing system that raises the marker only after
+it has seen ``tim_busy`` low gets one or two cycles more.
 
 3. Link
 =======
@@ -137,9 +141,16 @@ counts (128r + c) mod 4096. ``model/roc_model.py`` computes the stream of any fr
 
 ``lnk_dout`` and ``lnk_valid`` change after a rising edge of ``lnk_clk``, and the receiver samples them at the next
 rising edge. One word is sent in each ``lnk_clk`` cycle in which ``lnk_valid`` is high, and ``lnk_dout`` is 0 while
-``lnk_valid`` is low. The words of a frame leave in order with gaps while the packer waits for a row to complete. A
-frame's header can leave as soon as its marker has been accepted and the previous frame's last word has left, so the
-header of frame N+1 always follows word 10,924 of frame N. A receiver counts 10,925 valid words for each frame.
+``lnk_valid`` is low. The words of a frame leave in order with gaps while the packer waits for a row to complete.
+
+A frame's header leaves only after ``lnk_valid`` has been low for at least 64 consecutive ``lnk_clk`` cycles, counted
+from the last word before it, or from the end of ``rst_n``, of a ring core reset or of an initialization if that came
+later. The header also waits for the first word of row 0, which follows it directly. Inside a frame ``lnk_valid`` is
+never low for 64 cycles in normal operation, because a row completes every 96 ``lnk_clk`` cycles and takes about 86
+of them to send. A gap of 64 or more quiet cycles therefore marks every frame boundary, and a receiver finds each
+header by the gap in front of it, also after a frame that an initialization or a core reset cut short. A complete
+frame is 10,925 words. ``CONTROL.PIPE_HOLD`` can stretch a gap inside a frame beyond 64 cycles, so framing is not
+kept while the pipe is held.
 
 At full load the last word of a frame leaves about 24,810 ``core_clk`` cycles after its marker edge, before the next
 marker (Staurolite-ROC Specification, Section 9.5).
@@ -332,6 +343,9 @@ Bit    Field           Reset  Function
 =====  ==============  =====  ============================================================================
 0      ``PIPE_HOLD``   0      1 stops the pipe from taking pixels from either band. Staging then fills and
                               overflows after about ``STAGE_DEPTH`` x 48 ``core_clk`` cycles of readout
+5:4    ``SWAP_DELAY``  0      extra ``pix_sclk`` cycles D (0 to 3) that the pixel chip takes from seeing
+                              ``pix_swap`` to driving bit 0. The capture of a frame starts D cycles later
+                              (Section 2.2). Taken at each accepted marker
 =====  ==============  =====  ============================================================================
 
 The fields of ``STATUS`` are listed below. Each bit shows the state at the time of the read.

@@ -280,9 +280,10 @@ Row r of a frame is complete when 128(r + 1) pixel writes of that frame have bee
 words of row r in order, so the reader runs one row behind the writer. Because the bank is r[1:0], reader and writer
 are in different macros in every cycle of normal operation. The two macros that face one pin channel (m and m + 2)
 share a read register in that channel, behind a registered one-hot select of the two. The four channel registers meet
-in one more register, which carries the word east to the packer. The packer sends the frame number, the 16,384 pixels in row-major order and the CRC-32 as
-10,925 words of 24 bits. ``lnk_valid`` is low in the gaps while the packer waits for a row, and the next frame's
-header follows the last word of the frame before it.
+in one more register, which carries the word east to the packer. The packer sends the frame number, the 16,384 pixels
+in row-major order and the CRC-32 as 10,925 words of 24 bits. ``lnk_valid`` is low in the gaps while the packer waits
+for a row. A header leaves only after the link has been quiet for 64 ``lnk_clk`` cycles, longer than any gap inside a
+frame, so that a receiver finds every frame boundary by the gap, also after a frame that was cut short.
 
 6. Pipe Stages
 ==============

@@ -107,6 +107,7 @@ module roc_core #(
     logic [31:0] overflow_lanes;
     logic [31:0] lane_overflow;
     logic [1:0]  error_clear;
+    logic [1:0]  swap_delay;
 
     roc_timing u_timing (
         .clk                 (div4_clk),
@@ -128,6 +129,7 @@ module roc_core #(
         .frame_busy          (frame_busy),
         .frame_clear         (frame_clear),
         .link_clear          (link_clear),
+        .swap_delay          (swap_delay),
         .mbist_run           (mbist_busy),
         .lane_overflow       (lane_overflow),
         .marker_lost_clear   (error_clear[1]),
@@ -525,6 +527,7 @@ module roc_core #(
         .ring_error        (ring_error),
         .ring_rdata        (ring_rdata),
         .pipe_hold         (pipe_hold),
+        .swap_delay        (swap_delay),
         .tim_busy          (tim_busy),
         .tim_init_ack      (tim_init_ack),
         .busy_pending      (busy_pending),

@@ -29,9 +29,10 @@ module roc_packer (
   output logic        busy
 );
 
-  localparam logic [13:0] TAIL_WORD = 14'd10923;
-  localparam logic [13:0] CRC_WORD  = 14'd10924;
-  localparam logic [31:0] CRC_POLY  = 32'h04C1_1DB7;
+  localparam logic [13:0] TAIL_WORD    = 14'd10923;
+  localparam logic [13:0] CRC_WORD     = 14'd10924;
+  localparam logic [31:0] CRC_POLY     = 32'h04C1_1DB7;
+  localparam logic [6:0]  QUIET_CYCLES = 7'd64;
 
   // ==========================================================================
   // CRC-32, MSB first, no reflection
@@ -264,6 +265,7 @@ module roc_packer (
   logic        consume;
   logic [23:0] link_word;
   logic [23:0] send_header;
+  logic        quiet_done;
 
   assign next_index = (consume_index == 2'd2) ? 2'd0 : (consume_index + 2'd1);
   assign current    = entry[consume_index];
@@ -297,7 +299,11 @@ module roc_packer (
     end
   end
 
-  assign start   = !sending && frame_pending[read_buffer];
+  // A frame starts only after the link has been quiet for QUIET_CYCLES
+  // lnk_clk cycles, longer than any gap inside a frame, so that a receiver
+  // finds every header by the gap in front of it. The header also waits for
+  // the first word of row 0, which then follows it without a gap.
+  assign start   = !sending && frame_pending[read_buffer] && quiet_done && (fill_level != 2'd0);
   assign emit    = sending && word_ready && !frame_clear;
   assign consume = emit && !is_header && !is_crc && ((phase == 3'd2) || (phase == 3'd5) || (phase == 3'd7));
 
@@ -377,6 +383,34 @@ module roc_packer (
   always_ff @(posedge sequence_clk) begin
     if (start) begin
       send_header <= header[read_buffer];
+    end
+  end
+
+  // ==========================================================================
+  // Quiet time in front of a header
+  // ==========================================================================
+
+  logic       quiet_clk;
+  logic [6:0] quiet_count;
+
+  assign quiet_done = (quiet_count == QUIET_CYCLES);
+
+  roc_clock_gate u_gate_quiet (
+    .clk         (div2_clk),
+    .enable      (emit || !quiet_done || frame_clear || !rst_n),
+    .test_enable (test_scan_en),
+    .gated_clk   (quiet_clk)
+  );
+
+  // Reset and an initialization restart the count, so the link is quiet for
+  // the full time after either
+  always_ff @(posedge quiet_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= 7'd0;
+    end else if (frame_clear || emit) begin
+      quiet_count <= 7'd0;
+    end else if (!quiet_done) begin
+      quiet_count <= quiet_count + 7'd1;
     end
   end
 

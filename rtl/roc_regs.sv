@@ -18,6 +18,7 @@ module roc_regs (
     output logic [31:0] ring_rdata,
 
     output logic        pipe_hold,
+    output logic [1:0]  swap_delay,
     input  logic        tim_busy,
     input  logic        tim_init_ack,
     input  logic        busy_pending,
@@ -106,6 +107,7 @@ module roc_regs (
     logic         write_access;
 
     logic         pipe_hold_q;
+    logic [1:0]   swap_delay_q;
     logic [1:0]   error_clear_q;
     logic         table_select_q;
     logic [11:0]  table_index_q;
@@ -139,7 +141,7 @@ module roc_regs (
         read_error = 1'b0;
         case (ring_address)
             ADDR_ID:             read_data = CHIP_ID;
-            ADDR_CONTROL:        read_data = {31'd0, pipe_hold_q};
+            ADDR_CONTROL:        read_data = {26'd0, swap_delay_q, 3'd0, pipe_hold_q};
             ADDR_STATUS:         read_data = {26'd0, 1'b1, link_active, mbist_run, table_busy, tim_init_ack, tim_busy};
             ADDR_ERROR:          read_data = {30'd0, marker_lost, stage_overflow};
             ADDR_FRAME_COUNT:    read_data = {8'd0, frame_number};
@@ -195,10 +197,12 @@ module roc_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_hold_q   <= 1'b0;
+            swap_delay_q  <= 2'd0;
             error_clear_q <= 2'd0;
         end else begin
             if (write_ok & (ring_address == ADDR_CONTROL)) begin
-                pipe_hold_q <= ring_wdata[0];
+                pipe_hold_q  <= ring_wdata[0];
+                swap_delay_q <= ring_wdata[5:4];
             end
             if (write_ok & (ring_address == ADDR_ERROR)) begin
                 error_clear_q <= ring_wdata[1:0];
@@ -336,6 +340,7 @@ module roc_regs (
     assign ring_error    = error_q;
     assign ring_rdata    = rdata_q;
     assign pipe_hold     = pipe_hold_q;
+    assign swap_delay    = swap_delay_q;
     assign error_clear   = error_clear_q;
 
 endmodule

@@ -26,6 +26,7 @@ module roc_timing (
     output logic        link_clear,
 
     input  logic        mbist_run,
+    input  logic [1:0]  swap_delay,
     input  logic [31:0] lane_overflow,
     input  logic        marker_lost_clear,
     output logic        busy_pending,
@@ -75,6 +76,7 @@ module roc_timing (
     logic        busy_q;
     logic        pix_swap_q;
     logic        shift_active_q;
+    logic        swap_wait_q;
     logic        frame_clear_q;
     logic        marker_rise;
     logic        marker_accept;
@@ -84,7 +86,7 @@ module roc_timing (
 
     assign marker_rise       = marker_sample_q & ~marker_previous_q;
     assign init_hold         = init_request_q | (init_state_q == INIT_PENDING) | (init_state_q == INIT_CLEAR);
-    assign shift_running     = pix_swap_q | shift_active_q;
+    assign shift_running     = pix_swap_q | swap_wait_q | shift_active_q;
     assign marker_accept     = marker_rise & ~busy_q & ~init_hold & ~mbist_run;
     assign marker_lost_event = marker_rise & ~marker_accept & ~init_hold;
 
@@ -141,6 +143,7 @@ module roc_timing (
     // ------------------------------------------------------------------------
 
     logic       shift_clk;
+    logic [1:0] wait_count_q;
     logic [3:0] bit_index_q;
     logic [8:0] pixel_index_q;
     logic       pixel_done_q;
@@ -155,19 +158,31 @@ module roc_timing (
     always_ff @(posedge shift_clk or negedge rst_n) begin
         if (!rst_n) begin
             shift_active_q <= 1'b0;
+            swap_wait_q    <= 1'b0;
+            wait_count_q   <= 2'd0;
             bit_index_q    <= 4'd0;
             pixel_index_q  <= 9'd0;
             pixel_done_q   <= 1'b0;
         end else if (frame_clear_q) begin
             shift_active_q <= 1'b0;
+            swap_wait_q    <= 1'b0;
+            wait_count_q   <= 2'd0;
             bit_index_q    <= 4'd0;
             pixel_index_q  <= 9'd0;
             pixel_done_q   <= 1'b0;
         end else if (pix_swap_q) begin
-            shift_active_q <= 1'b1;
+            shift_active_q <= (swap_delay == 2'd0);
+            swap_wait_q    <= (swap_delay != 2'd0);
+            wait_count_q   <= swap_delay;
             bit_index_q    <= 4'd0;
             pixel_index_q  <= 9'd0;
             pixel_done_q   <= 1'b0;
+        end else if (swap_wait_q) begin
+            wait_count_q <= wait_count_q - 2'd1;
+            if (wait_count_q == 2'd1) begin
+                swap_wait_q    <= 1'b0;
+                shift_active_q <= 1'b1;
+            end
         end else begin
             pixel_done_q <= (bit_index_q == LAST_BIT - 4'd1);
             if (bit_index_q == LAST_BIT) begin

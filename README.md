@@ -24,9 +24,7 @@ constraint checks on the placed database), the cell count and `STAGE_DEPTH`, and
 period. Open: the mutant bar (listed in `signoff/pending`), scan chain stitching (flops are scan flops, the chains
 are not stitched, and the floorplan check holds only the flop types so far), the clock tree with the macro clock
 lead, routing, GDS, the full sign-off run, and the project's own power, scan-flush and TopMetal2 spacing
-scripts. The four-state check runs on the RTL only, not yet on the final netlist. Two review findings are open (C2 and C5 in
-`doc/design_review.rst`): the link has no frame boundary that a receiver can find after a cut frame, and the delay
-from `pix_swap` to the first bit is fixed rather than set from the ring.
+scripts. The four-state check runs on the RTL only, not yet on the final netlist.
 
 Targets against measured results are listed below. Figures come from commit `b708010`, and each names the run
 that made it.
