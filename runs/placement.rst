@@ -1,6 +1,6 @@
-==========================================
-Runs P1 to P7: Trial Placement at 9.708 ns
-==========================================
+===========================================
+Runs P1 to P9: Trial Placement at 9.708 ns
+===========================================
 
 These runs took the full-size chip through synthesis, floorplan, power grid, global and detailed placement with
 ``make place`` (eight threads, pinned to CPUs 0 to 7). Slack is the flow's own report at the end of detailed
@@ -71,7 +71,24 @@ The placed design meets the trial target. The remaining misses are SRAM reads th
 lead decides; they are judged again after the tree. The floorplan check passes on P7 with a utilization of 54.4%
 (809,894 um2 of cells and 3,216,842 um2 of macros over the 2,721.6 um core).
 
-4. Not checked
+4. Link framing and swap delay (P9)
+===================================
+
+P9 placed the RTL of commit 5fcd89d, which adds the quiet time in front of each link header and the
+``CONTROL.SWAP_DELAY`` setting. The worst paths are now the packer's next row and word after a read is accepted:
+
+.. code-block:: text
+
+   u_core/u_packer/read_row[2]$_DFFE_PN0P_/D   -0.48
+   u_core/u_packer/read_word[4]$_DFFE_PN0P_/D  -0.41
+   tns max -4.75
+   wns max -0.48
+
+The run is within the trial target by 0.01 ns. The acceptance comes from the writer compare in the frame buffer, so
+the packer's row and word counters are the next place to cut if the tree does not recover it. The floorplan and
+clock-gating checks pass on P9 (54.4%, 7,868 of 7,920 flops behind a gate).
+
+5. Not checked
 ==============
 
 No global route was run in the flow for P3 to P7, so their overflow is not known. Hold is not repaired before the

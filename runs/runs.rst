@@ -18,6 +18,8 @@ P4     registered row count, request split, header copy    placement   -0.59    
 P5     ``frame_clear`` out of the band pop                 placement   -1.35     -85.84     450    -         -    -       placement.rst
 P6     two winner slots per band select                    placement   -1.09     -26.29     441    -         -    -       placement.rst
 P7     setup repair after ``repair_design``                placement   -0.19     -0.81      441    -         -    54.4%   placement.rst
+P8     ``global_connect`` after repair                     placement   -0.19     -0.81      441    -         -    54.4%   placement.rst
+P9     link quiet time, ``SWAP_DELAY`` (commit 5fcd89d)    placement   -0.48     -4.75      493    -         -    54.4%   placement.rst
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash

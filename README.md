@@ -10,7 +10,7 @@ with a 92-site pad ring, 13 SRAM macros and about 32,000 standard cells.
 
 ![Placed layout](runs/roc_chip_place.png)
 
-The picture is the placed trial layout (run P7 in `runs/runs.rst`): pads on all four sides, the six SRAM rows in
+The picture is the placed trial layout (run P9 in `runs/runs.rst`): pads on all four sides, the six SRAM rows in
 facing pairs, the dead-time SRAM west of them, and the empty keep-out square at the southwest core corner.
 
 ## Status
@@ -26,7 +26,7 @@ are not stitched, and the floorplan check holds only the flop types so far), the
 lead, routing, GDS, the full sign-off run, and the project's own power, scan-flush and TopMetal2 spacing
 scripts. The four-state check runs on the RTL only, not yet on the final netlist.
 
-Targets against measured results are listed below. Figures come from commit `b708010`, and each names the run
+Targets against measured results are listed below. Figures come from commit `5fcd89d`, and each names the run
 that made it.
 
 | Target | Limit | Measured | Run |
@@ -35,15 +35,15 @@ that made it.
 | Last link word of a frame before the next marker | before 25,600 cycles | 24,809 cycles after its marker | bench run `workload` |
 | Bench runs | all pass | 11 of 11 | `signoff --only lock,design,bench` |
 | RTL coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 22 of 30 (73%), control 19 of 20 (95%); open, listed in `signoff/pending` | `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control 19 of 20 (95%); open, listed in `signoff/pending` | `signoff --only mutants` |
 | Cells (logic, buffers and ties aside) | about 32,000, by `STAGE_DEPTH` | 30,789 at `STAGE_DEPTH` 12 | run S1 |
-| Utilization (cells and macros over the core) | 53% at RTL freeze | 54.4% at placement (trial core 2,721.6 um) | run P7, floorplan check |
-| Setup slack at placement, slow corner, `func` | at least -0.49 ns (5% of the period) | -0.19 ns (TNS -0.81 ns) | run P7 |
+| Utilization (cells and macros over the core) | 53% at RTL freeze | 54.4% at placement (trial core 2,721.6 um) | run P9, floorplan check |
+| Setup slack at placement, slow corner, `func` | at least -0.49 ns (5% of the period) | -0.48 ns (TNS -4.75 ns) | run P9 |
 | Setup and hold, every mode, slow and fast, routed | slack at least 0 | not run | - |
 | Static IR drop at full load | at most 1.6% on each rail | not run | - |
 | Idle standard-cell power | at most 15% of full load | not run | - |
 | Partial-load standard-cell power | at most 60% of full load | not run | - |
-| Flops behind clock gates | at least 90%, two levels | 99.3% (7,856 of 7,908), 6,710 behind two gates, 9 level-1 and 479 level-2 gates | `make clock-gating-check` on run P7 |
+| Flops behind clock gates | at least 90%, two levels | 99.3% (7,868 of 7,920), 6,720 behind two gates, 9 level-1 and 480 level-2 gates | `make clock-gating-check` on run P9 |
 | No control output unknown after reset (four-state) | none unknown | 0 of 401 samples | `make four-state-check` (Icarus, RTL) |
 | DRC and LVS | clean | not run | - |
 
