@@ -123,12 +123,22 @@ export HOLD_SLACK_MARGIN = 0.03
 # ----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
-# eight sinks at most and long root wires are buffered every 100 um.
+# eight sinks at most and long root wires are buffered every 200 um.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 
-# Timing is repaired in the hook, after the SDC has been read again with
+# The packer strip is released before the tree is built. Timing is
+# repaired in the post hook, after the SDC has been read again with
 # propagated clocks. The SDC path is passed as ROC_SDC, since SDC_FILE is
 # no longer set at this stage.
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Layer capacity for the router is set here rather than in FASTROUTE_TCL,
+# which the floorplan reads and placement then follows.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl

@@ -47,9 +47,8 @@ that made it.
 | No control output unknown after reset (four-state) | none unknown | 0 of 401 samples | `make four-state-check` (Icarus, RTL) |
 | DRC and LVS | clean | not run | - |
 
-Open items stand in `signoff/pending`. The main ones are the clock tree, routing, GDS and the full sign-off run in
-every mode, the project's own power, clock-gating, TopMetal2 spacing, four-state and scan-flush scripts, and scan
-chain stitching.
+`signoff/pending` lists the open mutant item with its figure. The full sign-off run, whose layout, timing and deck
+checks will add their own rows, has not been run yet, because no routed layout exists.
 
 ## Repository
 
