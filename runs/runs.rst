@@ -20,8 +20,12 @@ P6     two winner slots per band select                    placement   -1.09    
 P7     setup repair after ``repair_design``                placement   -0.19     -0.81      441    -         -    54.4%   placement.rst
 P8     ``global_connect`` after repair                     placement   -0.19     -0.81      441    -         -    54.4%   placement.rst
 P9     link quiet time, ``SWAP_DELAY`` (commit 5fcd89d)    placement   -0.48     -4.75      493    -         -    54.4%   placement.rst
+T1     tree on P7, root enable registers delayed           tree        -0.05     -0.20      -      -         -    56%     clock_tree_trial.rst
+T2     tree on P9, same hooks                              tree        -1.33     -50.9      -      -         -    -       clock_tree_trial.rst
+T3     global route of T1                                  global rt.  -         -          -      80        -    -       clock_tree_trial.rst
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
-The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash
-means that the figure was not measured in that run. No run has reached the clock tree, routing or GDS, so no DRC
-count exists yet.
+The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
+that the figure was not measured in that run. The tree runs T1 and T2 give slack measured at the slow corner alone,
+and their hold misses are described in the record. No run has reached detailed routing or GDS, so no DRC count exists
+yet.

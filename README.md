@@ -23,7 +23,8 @@ testbench with the frame-rate figure, the constraints of all three modes (the ea
 constraint checks on the placed database), the cell count and `STAGE_DEPTH`, and the trial placement within 5% of the
 period. Open: the mutant bar (listed in `signoff/pending`), scan chain stitching (flops are scan flops, the chains
 are not stitched, and the floorplan check holds only the flop types so far), the clock tree with the macro clock
-lead, routing, GDS, the full sign-off run, and the project's own power, scan-flush and TopMetal2 spacing
+lead (a first tree, runs T1 to T3, meets the lead but leaves link output hold, a reset-trunk delay and route
+overflow open), routing, GDS, the full sign-off run, and the project's own power, scan-flush and TopMetal2 spacing
 scripts. The four-state check runs on the RTL only, not yet on the final netlist.
 
 Targets against measured results are listed below. Figures come from commit `5fcd89d`, and each names the run
