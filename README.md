@@ -34,7 +34,7 @@ that made it.
 |---|---|---|---|
 | Frame period, sustained | at most 25,600 core cycles | 24,597 | bench run `throughput` (`signoff --only bench`) |
 | Last link word of a frame before the next marker | before 25,600 cycles | 24,809 cycles after its marker | bench run `workload` |
-| Bench runs | all pass | 11 of 11 | `signoff --only lock,design,bench` |
+| Bench runs | all pass, under 40 s together | 11 of 11 pass; 34.1 s alone, 45.5 s in the CI run (over the aim, open) | `signoff --only lock,design,bench` |
 | RTL coverage | 90% lines and branches | passed | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control 19 of 20 (95%); open, listed in `signoff/pending` | `signoff --only mutants` |
 | Cells (logic, buffers and ties aside) | about 32,000, by `STAGE_DEPTH` | 30,789 at `STAGE_DEPTH` 12 | run S1 |
