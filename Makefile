@@ -15,8 +15,8 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
              NUM_CORES=$(NUM_CORES)
 
-.PHONY: all ci lock bench model-test synth floorplan place early \
-        floorplan-check clock-gating-check four-state-check signoff clean
+.PHONY: all ci lock bench model-test synth floorplan place early cts route final \
+        floorplan-check clock-gating-check four-state-check tm2-spacing-check signoff clean
 
 all: place
 
@@ -47,6 +47,16 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+# Final database, extraction, netlist and the streamed GDS
+final: route
+	$(ORFS) finish
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
@@ -92,6 +102,24 @@ four-state-check:
 	grep -E '^samples|^FOUR-STATE' build/four_state/bad.log
 
 include flow/image.mk
+
+# ----------------------------------------------------------------------------
+# Checks of the final layout
+# ----------------------------------------------------------------------------
+
+CHIP_GDS ?= $(RESULTS)/6_final.gds
+
+# TopMetal2 spacing of wide lines, on the chip and on planted cases
+tm2-spacing-check:
+	mkdir -p build/tm2_check
+	$(PYTHON) scripts/check_tm2_spacing.py $(CHIP_GDS) --report build/tm2_check/pairs.rpt \
+	  > build/tm2_check/good.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|TM2-SPACING)' build/tm2_check/good.log; test $$status -eq 0
+	$(PYTHON) tests/cases/tm2_bad.py build/tm2_check > build/tm2_check/plant.log
+	$(PYTHON) scripts/check_tm2_spacing.py build/tm2_check/tm2_near.gds > build/tm2_check/near.log 2>&1
+	$(PYTHON) scripts/check_tm2_spacing.py build/tm2_check/tm2_bad.gds > build/tm2_check/bad.log 2>&1; \
+	  test $$? -eq 1 && test $$(grep -c '^FAIL' build/tm2_check/bad.log) -eq 6
+	grep -E '^TM2-SPACING' build/tm2_check/bad.log
 
 # ----------------------------------------------------------------------------
 # Sign-off

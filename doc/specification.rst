@@ -28,7 +28,7 @@ Output                          24 lanes, one word per ``lnk_clk`` cycle (``core
 Register ring                   1 bit each way on ``ring_clk`` (10 MHz, asynchronous)
 Macros                          12 x 1024x64 and 1 x 256x32 single-port SRAM with BIST port
 Standard cells                  about 32,000 (estimate until synthesis)
-Die                             about 3,450 um square, 92 pad sites
+Die                             3,480 um square, 92 pad sites
 ==============================  ==========================================================
 
 2. Levels and Modes
@@ -343,43 +343,48 @@ outputs ``sg13g2_IOPadOut16mA`` (every output drives a 5 pF board load), and the
 ------------
 
 The southwest corner of the core is kept for the process and temperature monitor of the analog group, which is
-bonded through the two monitor sites. The keep-out is a square of one sixth of the core side (453.6 um for the
-2,721.6 um core of the trial placement). It holds a placement blockage and a routing blockage on Metal1 to Metal5, and no Metal5 strap crosses it. Only
-TopMetal1 and TopMetal2 pass over it.
+bonded through the two monitor sites. The keep-out is a square of one sixth of the core side (458.64 um for the
+2,751.84 um core). It holds a placement blockage and a routing blockage on Metal1 to Metal5, and no Metal5 strap
+crosses it. Only TopMetal1 and TopMetal2 pass over it. The rows beside it start at the first site edge beyond it.
 
 8.3 Regions and Macro Rows
 --------------------------
 
-The first placement is listed below, south to north, in core coordinates. The lanes enter on the two edges that meet
-at the keep-out, so the receivers and the pipe are placed around it, and the macros fill the middle with their pin
-edges facing channels that open west towards the pipe.
+The core is 2,751.84 um square in a 3,480 um die. It was sized at RTL freeze from 53% utilization (cells, taps
+and macros over the core area) of the frozen netlist, on the 30.24 um grid that holds whole sites and rows. The
+placement is listed below, south to north, in core coordinates. The lanes enter on the two edges that meet at the
+keep-out, so the receivers and the pipe are placed around it, and the macros fill the middle with their pin edges
+facing channels that open west towards the pipe.
 
 =========================  =========================================  ================================================
-Region                     Position (trial placement, um)             Contents
+Region                     Position (um)                              Contents
 =========================  =========================================  ================================================
-Keep-out                   x 0 to 453.6, y 0 to 453.6                 nothing below TopMetal1
+Keep-out                   x 0 to 458.64, y 0 to 458.64               nothing below TopMetal1
 Lanes and pipe             west of x 760 and south of y 250, around   receivers, band selects, ``roc_corr``, placed
                            the keep-out                               by the placer from the pad and macro pins
 Dead-time macro            x 296.7 to 713.3, y 955 to 1,073.8         R0, pins facing south towards the pipe
-Macro rows 1 and 2         y 250 to 1,002.9, channel 586.5 to 666.5   gain banks 0 and 1 (row 1), 2 and 3 (row 2)
-Macro rows 3 and 4         y 1,022.9 to 1,775.8, channel 1,359.4 to   frame buffer 0, banks 0 and 1 (row 3), 2 and 3
-                           1,439.4                                    (row 4)
-Macro rows 5 and 6         y 1,795.8 to 2,548.8, channel 2,132.3 to   frame buffer 1, banks as in buffer 0
-                           2,212.3
+Macro rows 1 and 2         y 250 to 1,022.9, channel 586.5 to 686.5   gain banks 0 and 1 (row 1), 2 and 3 (row 2)
+Macro rows 3 and 4         y 1,042.9 to 1,815.8, channel 1,379.4 to   frame buffer 0, banks 0 and 1 (row 3), 2 and 3
+                           1,479.4                                    (row 4)
+Macro rows 5 and 6         y 1,835.8 to 2,608.8, channel 2,172.3 to   frame buffer 1, banks as in buffer 0
+                           2,272.3
 Macro columns              x 760 to 1,544.5 and 1,744.5 to 2,529.0    even bank or macro west, odd east
 Read spine                 x 1,544.5 to 1,744.5                       channel-register select toward the packer
-Packer strip               x 2,539.0 to 2,721.6                       ``roc_packer``, held there by a region
+Packer strip               x 2,579.0 to 2,751.8                       ``roc_packer``, held there by a region
 =========================  =========================================  ================================================
 
 Each row pair is placed MX below and R0 above, so that both pin edges (all signal pins of these macros are on one
-long edge) face a channel of 80 um, and pairs are stacked with 20 um (two halos) between their supply edges. A pair
-is 2 x 336.46 + 80 = 752.92 um tall, and three pairs above the 250 um south band reach y 2,548.76. The channels hold
+long edge) face a channel of 100 um, and pairs are stacked with 20 um (two halos) between their supply edges. A pair
+is 2 x 336.46 + 100 = 772.92 um tall, and three pairs above the 250 um south band reach y 2,608.76. The channels hold
 the channel read registers, the MBIST collars and the write registers. The two macros that face one channel (m and
 m + 2 in the frame buffer, banks k and k + 2 in the gain table) share one read register there (Section 5). The spine
 between the columns is 200 um wide, because the channel-register select and the write data to the rows run through
 it, and a first placement with an 80 um spine overflowed there. The packer is held to the east strip by a placement
-region, since the placer otherwise pulled it into the spine. Channel widths are judged at global route, and remaining
-hold repair cells go into the channels.
+region, since the placer otherwise pulled it into the spine. A 40 um gap separates the strip from the east column.
+
+The trial placements with 80 um channels overflowed global routing where the frame read data leaves the east
+column's channels. The channels are now 100 um, and soft placement blockages keep the placer out of the last
+40 um at each end of every channel and out of the gap to the packer strip, while repair buffers may still go there.
 
 8.4 Power Grid
 --------------
@@ -408,33 +413,33 @@ TM2.bR), in the ring and in the straps alike. Signals stay on Metal1 to Metal5.
 9.1 Core and Die Size
 ---------------------
 
-The core side follows from the content and 53% utilization. The macro areas are from the PDK LEFs. The cell area is an
-estimate until a placed run gives the figure. It assumes about 6,000 flip-flops, all scan flip-flops after scan
-insertion (``sg13g2_sdfrbpq_1``, 63.50 um2), and about 26,000 other cells at an average of 13.5 um2 (a two-input NAND
-is 7.26 um2, a 2:1 mux 18.14 um2 and a hold delay cell 16.33 um2).
+The core side follows from the content and 53% utilization. The macro areas are from the PDK LEFs. Before RTL
+freeze the cell area was an estimate (about 6,000 scan flip-flops at 63.50 um2 and 26,000 other cells at 13.5 um2),
+which gave a 2,730 um core. At RTL freeze the side was set again from the placed cell area of the frozen netlist
+(trial run P9: 811,864 um2 of cells and taps, all 7,920 flip-flops already scan flip-flops), as listed below.
 
 ===============================  =======  ==============================  ==================
 Content                          Count    Area each (um2)                 Area (um2)
 ===============================  =======  ==============================  ==================
 1024x64 macros                   12       784.48 x 336.46 = 263,946.14    3,167,353.7
 256x32 macro                     1        416.64 x 118.78 = 49,488.50     49,488.5
-Flip-flops (estimate)            6,000    63.50                           381,000
-Other cells (estimate)           26,000   13.5                            351,000
-Total                                                                     3,948,842
+Cells and taps, placed (P9)                                               811,864
+Total                                                                     4,028,706
 ===============================  =======  ==============================  ==================
 
-The core area is 3,948,842 / 0.53 = 7,450,645 um2, and its side is the square root, 2,729.6 um, which is rounded to
-2,730 um (52.98% utilization). A cell area 10% larger or smaller moves the side by about 25 um, so the side is set
-again at RTL freeze from the synthesized cell area. The die side is 2,730 + 2 x 360 = 3,450 um. The pad ring is not
-the limit: the east side needs 30 x 80 = 2,400 um of its 2,810 um.
+The core area is 4,028,706 / 0.53 = 7,601,332 um2, and its side is the square root, 2,757.1 um. Core corners lie on
+a 30.24 um grid (whole 0.48 um sites and 3.78 um rows), so the side is 91 x 30.24 = 2,751.84 um (53.2% on the P9
+cell area). The die side is 2,760 + 2 x 360 = 3,480 um, from the requested side and the 360 um pad ring depth on
+each edge. The pad ring is not the limit: the east side needs 30 x 80 = 2,400 um of its 2,840 um. The first placed
+run on this core (F1) gave 53.4% with the scan muxes and the repair buffers of placement.
 
 9.2 Keep-out
 ------------
 
-The keep-out side is one sixth of the core side, 2,730 / 6 = 455 um, so its area is 207,025 um2, or 2.8% of the core.
-It counts in the core area for utilization. The standard cells outside the macros and the keep-out then have
-7,452,900 - 3,216,842 - 207,025 = 4,029,033 um2, of which the estimated 732,000 um2 of cells use 18%. The bands and
-the pipe around the keep-out are the densest part of that area.
+The keep-out side is one sixth of the core side, 2,751.84 / 6 = 458.64 um, so its area is 210,351 um2, or 2.8% of
+the core. It counts in the core area for utilization. The standard cells outside the macros and the keep-out then
+have 7,572,624 - 3,216,842 - 210,351 = 4,145,431 um2, of which the placed cells use 20%. The bands and the pipe
+around the keep-out are the densest part of that area.
 
 9.3 SRAM Read Budget
 --------------------

@@ -59,9 +59,10 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 export VERILOG_FILES      = $(sort $(wildcard $(ROC_HOME)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 
-ROC_SDC ?= $(ROC_HOME)/constraints/roc_chip_func.sdc
-export ROC_SDC
-export SDC_FILE = $(ROC_SDC)
+# The flow reads the functional constraints with the scan enable left free.
+export ROC_FUNC_SDC = $(ROC_HOME)/constraints/roc_chip_func.sdc
+export ROC_SDC      = $(ROC_HOME)/constraints/roc_chip_flow.sdc
+export SDC_FILE     = $(ROC_SDC)
 
 # Modules stay whole, so instances keep the RTL paths that the SDC and the
 # floorplan scripts look up, and equal registers of different lanes are
@@ -79,7 +80,7 @@ export REMOVE_ABC_BUFFERS     = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export CORE_SIDE       ?= 2730
+export CORE_SIDE       ?= 2760
 export CORE_RING_SPACE  = 40
 
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/die_area.tcl
@@ -112,6 +113,10 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY         ?= 0.60
 
+# The chains are stitched by location once cells have their global
+# positions, so that repair_design buffers the chain and enable nets.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # Setup repair follows repair_design, ahead of detailed placement.
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
@@ -132,6 +137,11 @@ export CTS_BUF_DISTANCE = 200
 # propagated clocks. The SDC path is passed as ROC_SDC, since SDC_FILE is
 # no longer set at this stage.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+
+# Delay cells on the core reset synchronizer's clock and on every output
+# pad input timed against a forwarded clock (flow/post_cts.tcl)
+export ROC_RESET_CLOCK_DELAY ?= 3
+export ROC_OUTPUT_DELAY      ?= 5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
@@ -142,3 +152,22 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Layer capacity for the router is set here rather than in FASTROUTE_TCL,
 # which the floorplan reads and placement then follows.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+
+# Repair at global route overflowed the router in the trial runs (GRT-0232)
+# and is slow at this size, so timing is repaired after the tree and
+# closed by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Antenna repair after global route, and after detailed route if any remain
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Detailed route and finishing
+# ----------------------------------------------------------------------------
+
+# Filler cells only, since decap cells added after routing break the
+# kit's Metal1 spacing rule next to the rails.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+export SKIP_REPORT_METRICS = 1

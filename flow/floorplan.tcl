@@ -11,8 +11,8 @@ set core  [$block getCoreArea]
 # Monitor keep-out
 # ----------------------------------------------------------------------------
 
-# A square of one sixth of the core side (453.6 um for the 2,721.6 um core) at
-# the southwest core corner holds no cell and no wire below TopMetal1.
+# A square of one sixth of the core side (458.64 um for the 2,751.84 um core)
+# at the southwest core corner holds no cell and no wire below TopMetal1.
 set keepout_side [expr {[$core dx] / 6}]
 set keepout_x1   [$core xMin]
 set keepout_y1   [$core yMin]
@@ -26,8 +26,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2
 }
 
-# The rows are cut back to the keep-out edge, which lies on the site grid,
-# so that no follow-pin rail is drawn in it either.
+# The rows are cut back to the first site edge at or beyond the keep-out
+# edge, so that no follow-pin rail is drawn in it and every row keeps the
+# site grid of the others.
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $keepout_y2 || [$box xMin] >= $keepout_x2} {
@@ -37,9 +38,10 @@ foreach row [$block getRows] {
   set site       [$row getSite]
   set orient     [$row getOrient]
   set site_width [$site getWidth]
-  set sites      [expr {([$box xMax] - $keepout_x2) / $site_width}]
+  set row_x      [expr {[$box xMin] + int(ceil(($keepout_x2 - [$box xMin]) / double($site_width))) * $site_width}]
+  set sites      [expr {([$box xMax] - $row_x) / $site_width}]
   odb::dbRow_destroy $row
-  odb::dbRow_create $block $name $site $keepout_x2 [$box yMin] $orient HORIZONTAL $sites $site_width
+  odb::dbRow_create $block $name $site $row_x [$box yMin] $orient HORIZONTAL $sites $site_width
 }
 
 # ----------------------------------------------------------------------------

@@ -58,16 +58,16 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # Two columns leave a 200 um read spine between them, and the packer
 # strip east of them. Rows face in pairs, MX below and R0 above, so that
-# the pins on the bottom edge of the LEF face a shared 80 um channel. The
+# the pins on the bottom edge of the LEF face a shared 100 um channel. The
 # backs of adjacent pairs are kept apart by two halos. Above the 250 um
 # south band, rows 1 to 6 start at
-#   250, 666.46, 1022.92, 1439.38, 1795.84 and 2212.30 um
-# and the top of row 6 is at 2548.76 um, below the north strip.
+#   250, 686.46, 1042.92, 1479.38, 1835.84 and 2272.30 um
+# and the top of row 6 is at 2608.76 um, below the north strip.
 set column_west 760.0
 set spine       200.0
 set column_east [expr {$column_west + $sram_width + $spine}]
 set south_band  250.0
-set channel     80.0
+set channel     100.0
 set back_gap    [expr {2 * [lindex $::env(MACRO_PLACE_HALO) 1]}]
 
 set row_y [list $south_band]
@@ -101,11 +101,13 @@ place_sram [lindex $dt_srams 0] $dt_x $dt_y R0
 
 # The packer is held to the strip east of the macro columns, beside the
 # link pads. Left free, it follows the frame read data into the spine
-# between the columns, which then lacks room for the read select.
-# The strip edge lies on the site grid, since the legalizer cannot place a
-# cell in a site that the edge cuts.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set strip_offset [expr {round(($column_east + $sram_width + [lindex $::env(MACRO_PLACE_HALO) 0]) * $dbu)}]
+# between the columns, which then lacks room for the read select. A 40 um
+# gap between the east column and the strip leaves the channel wires room
+# to turn north and south. The strip edge lies on the site grid, since the
+# legalizer cannot place a cell in a site that the edge cuts.
+set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
+set strip_gap    40.0
+set strip_offset [expr {round(($column_east + $sram_width + [lindex $::env(MACRO_PLACE_HALO) 0] + $strip_gap) * $dbu)}]
 set strip_x1 [expr {[$core xMin] + int(ceil($strip_offset / double($site_width))) * $site_width}]
 set packer_region [odb::dbRegion_create $block packer_strip]
 $packer_region setRegionType INCLUSIVE
@@ -116,3 +118,35 @@ foreach inst [$block getInsts] {
     $packer_group addInst $inst
   }
 }
+
+# ----------------------------------------------------------------------------
+# Channel mouths
+# ----------------------------------------------------------------------------
+
+# Global routing overflowed where the frame read data leaves the channels,
+# because the placer had filled the channel ends with logic. Soft blockages
+# keep global placement out of the last 40 um of each channel end and out
+# of the gap to the packer strip. Repair buffers may still go there.
+proc soft_blockage {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set blockage [odb::dbBlockage_create $block \
+    [expr {[$core xMin] + round($x1 * $dbu)}] [expr {[$core yMin] + round($y1 * $dbu)}] \
+    [expr {[$core xMin] + round($x2 * $dbu)}] [expr {[$core yMin] + round($y2 * $dbu)}]]
+  $blockage setSoft
+}
+
+set mouth 40.0
+foreach lower_row {0 2 4} {
+  set y1 [expr {[lindex $row_y $lower_row] + $sram_height}]
+  set y2 [lindex $row_y [expr {$lower_row + 1}]]
+  foreach x [list $column_west $column_east] {
+    soft_blockage $x $y1 [expr {$x + $mouth}] $y2
+    soft_blockage [expr {$x + $sram_width - $mouth}] $y1 [expr {$x + $sram_width}] $y2
+  }
+}
+
+set gap_x1 [expr {$column_east + $sram_width + [lindex $::env(MACRO_PLACE_HALO) 0]}]
+set gap_x2 [expr {($strip_x1 - [$core xMin]) / double($dbu)}]
+soft_blockage $gap_x1 [lindex $row_y 0] $gap_x2 [expr {[lindex $row_y 5] + $sram_height}]

@@ -18,6 +18,7 @@ set core  [$block getCoreArea]
 
 set feed_width [expr {round(20.0 * $dbu)}]
 set clearance  [expr {round(5.0 * $dbu)}]
+set min_space  [expr {round(2.0 * $dbu)}]
 set top_via    [$tech findVia TopVia2EWNS]
 set via_pitch  [expr {round(1.96 * $dbu)}]
 set via_margin [expr {round(0.95 * $dbu)}]
@@ -46,6 +47,18 @@ proc net_shapes {net layer} {
     }
   }
   return $shapes
+}
+
+# Distance between two rectangles, negative where they overlap
+proc shape_gap {box shape} {
+  lassign $box x1 y1 x2 y2
+  lassign $shape shape_x1 shape_y1 shape_x2 shape_y2
+  set gap_x [expr {max($shape_x1 - $x2, $x1 - $shape_x2)}]
+  set gap_y [expr {max($shape_y1 - $y2, $y1 - $shape_y2)}]
+  if {$gap_x >= 0 && $gap_y >= 0} {
+    return [expr {hypot($gap_x, $gap_y)}]
+  }
+  return [expr {max($gap_x, $gap_y)}]
 }
 
 # Array of TopVia2 cuts over a rectangle
@@ -123,25 +136,36 @@ foreach {master pin pin_layer_name net_name vertical_layer_name horizontal_layer
     }
 
     # Position along the pad: nearest the pad centre, clear of the other
-    # net's shapes on the feed layer
+    # net's shapes on the feed layer. The net's own straps may overlap the
+    # feed or touch it, but never pass closer than the minimum space.
     set blockers [net_shapes $other_net $layer]
+    set own_shapes {}
+    foreach shape [net_shapes $net $layer] {
+      if {[lindex $shape 4] ne "RING"} {
+        lappend own_shapes $shape
+      }
+    }
     set first [expr {($vertical ? $pin_x1 : $pin_y1)}]
     set last  [expr {($vertical ? $pin_x2 : $pin_y2) - $feed_width}]
     set centre [expr {($first + $last) / 2}]
     set start {}
     for {set step 0} {$step <= ($last - $first) / 2} {incr step $dbu} {
       foreach candidate [list [expr {$centre - $step}] [expr {$centre + $step}]] {
+        if {$vertical} {
+          set feed_box [list $candidate $low [expr {$candidate + $feed_width}] $high]
+        } else {
+          set feed_box [list $low $candidate $high [expr {$candidate + $feed_width}]]
+        }
         set free 1
         foreach shape $blockers {
-          lassign $shape x1 y1 x2 y2
-          if {$vertical} {
-            set hit [expr {$x1 < $candidate + $feed_width + $clearance && $x2 > $candidate - $clearance && \
-                           $y1 < $high + $clearance && $y2 > $low - $clearance}]
-          } else {
-            set hit [expr {$y1 < $candidate + $feed_width + $clearance && $y2 > $candidate - $clearance && \
-                           $x1 < $high + $clearance && $x2 > $low - $clearance}]
+          if {[shape_gap $feed_box $shape] < $clearance} {
+            set free 0
+            break
           }
-          if {$hit} {
+        }
+        foreach shape $own_shapes {
+          set gap [shape_gap $feed_box $shape]
+          if {$gap > 0 && $gap < $min_space} {
             set free 0
             break
           }

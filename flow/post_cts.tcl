@@ -25,6 +25,53 @@ foreach clock_pin [get_pins {u_core/u_clocks/*_enable_q*/CLK}] {
 }
 estimate_parasitics -placement
 
+# The core reset synchronizer sits on the root branch, well ahead of the
+# gated registers that it releases, and hold repair would otherwise delay
+# its whole trunk (removal checks), which then misses recovery and setup.
+# Its output stage is clocked later instead.
+set reset_delay_cells $::env(ROC_RESET_CLOCK_DELAY)
+set reset_clock_pin [get_pins u_core/u_clocks/u_core_reset_sync/sync_stage2*/CLK]
+for {set index 0} {$index < $reset_delay_cells} {incr index} {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_clock_pin \
+    -buffer_name reset_skew_$index -net_name reset_skew_$index
+}
+if {$reset_delay_cells > 0} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $reset_clock_pin \
+    -buffer_name reset_skew_drive -net_name reset_skew_drive
+}
+
+# Outputs timed against a forwarded clock (lnk_clk, pix_sclk) miss hold
+# because the clock register drives its pad directly while the data pads
+# follow their registers at once. Each data pad input gets a chain of
+# delay cells (about 0.65 ns each at the slow corner). The flow cannot
+# judge these paths itself, since with both corners loaded the forwarded
+# clocks mix their latencies, so the chain length is fixed here and
+# measured at sign-off.
+set output_delay_cells $::env(ROC_OUTPUT_DELAY)
+set delayed_pads {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadOut16mA"} {
+    continue
+  }
+  if {$name in {u_pad_lnk_clk u_pad_pix_sclk u_pad_ring_dout}} {
+    continue
+  }
+  lappend delayed_pads $name
+}
+set chain_index 0
+foreach pad $delayed_pads {
+  set pad_pin [get_pins $pad/c2p]
+  for {set index 0} {$index < $output_delay_cells} {incr index} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pad_pin \
+      -buffer_name output_hold_${chain_index}_$index -net_name output_hold_${chain_index}_$index
+  }
+  incr chain_index
+}
+utl::info FLW 930 "[llength $delayed_pads] output pads get $output_delay_cells delay cells each."
+
+estimate_parasitics -placement
+
 # Setup, then hold at both corners
 repair_timing_helper -setup
 repair_timing_helper -hold

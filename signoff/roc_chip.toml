@@ -6,10 +6,14 @@ include = "signoff/roc_chip.limits.toml"
 design  = "design.json"
 patience = 4
 
+# Flow results; a trial run elsewhere is judged with -D results=FOLDER.
+[vars]
+results = "build/orfs/results/ihp-sg13g2/roc_chip/base"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/roc_chip/base/1_2_yosys.v"
-odb   = "build/orfs/results/ihp-sg13g2/roc_chip/base/6_final.odb"
-gds   = "build/orfs/results/ihp-sg13g2/roc_chip/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners (pad cells need their own Liberty)
@@ -97,6 +101,19 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "asynchronous reset into the three reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The flow stitches eight chains after placement, from pix_din[7:0] to
+# lnk_dout[7:0] through test_mode muxes, and drives every scan enable from
+# test_scan_en.
+[[inserted]]
+hold   = { test_scan_en = 0, test_mode = 0 }
+ports  = ["test_scan_en", "test_mode"]
+stage  = "layout"
+reason = "scan chains and the scan output muxes are added by the flow after placement"
 
 # ----------------------------------------------------------------------------
 # Power workload
