@@ -16,7 +16,8 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(NUM_CORES)
 
 .PHONY: all ci lock bench model-test synth floorplan place early cts route final \
-        floorplan-check clock-gating-check four-state-check tm2-spacing-check signoff clean
+        floorplan-check clock-gating-check four-state-check tm2-spacing-check \
+        scan-flush-check four-state-netlist-check signoff clean
 
 all: place
 
@@ -75,6 +76,7 @@ floorplan-check: place
 	  scripts/check_floorplan.tcl > build/floorplan_check/bad.log 2>&1; then \
 	  echo "floorplan check passed a database with planted faults"; exit 1; fi
 	grep -E '^FAIL|^FLOORPLAN' build/floorplan_check/bad.log
+	grep -E '^FAIL  8 chains' build/floorplan_check/bad.log
 
 # Both checks must pass on the design and fail on their bad inputs from
 # tests/cases.
@@ -107,7 +109,27 @@ include flow/image.mk
 # Checks of the final layout
 # ----------------------------------------------------------------------------
 
-CHIP_GDS ?= $(RESULTS)/6_final.gds
+CHIP_GDS      ?= $(RESULTS)/6_final.gds
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+
+# Every chain of the final netlist must deliver its pattern, and a netlist
+# with a broken chain must fail.
+scan-flush-check:
+	mkdir -p build/scan_check
+	scripts/check_scan_flush.sh $(FINAL_NETLIST)
+	if tests/cases/scan_flush_bad.sh $(FINAL_NETLIST) > build/scan_check/bad.log 2>&1; then \
+	  echo "scan flush check passed a netlist with a broken chain"; exit 1; fi
+	grep -E '^FAIL  chain [0-7]: ' build/scan_check/bad.log
+	grep -E '^SCAN-FLUSH FAIL' build/scan_check/bad.log
+
+# The four-state reset run on the final netlist, and on one with a reset cut
+four-state-netlist-check:
+	mkdir -p build/scan_check
+	scripts/check_four_state.sh $(FINAL_NETLIST)
+	if tests/cases/four_state_netlist_bad.sh $(FINAL_NETLIST) > build/scan_check/four_state_bad.log 2>&1; then \
+	  echo "four-state check passed a netlist with a reset cut"; exit 1; fi
+	grep -m1 -E '^unknown at' build/scan_check/four_state_bad.log
+	grep -E '^FOUR-STATE FAIL' build/scan_check/four_state_bad.log
 
 # TopMetal2 spacing of wide lines, on the chip and on planted cases
 tm2-spacing-check:

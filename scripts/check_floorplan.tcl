@@ -440,6 +440,214 @@ report [expr {$flops > 0 && $scan_flops == $flops}] \
   "every flop is a scan flop ($scan_flops of $flops[expr {[llength $plain] ? ", first plain [lindex $plain 0]" : ""}])"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc is_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
+}
+
+proc is_scan_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+# Input pins reached from a net through buffers
+proc reached_inputs {net} {
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Instance that drives a net, looking through buffers
+proc source_inst {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set inst NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "NULL" || ![is_buffer $inst]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+# Pad cell of a port, not its bond pad
+proc signal_pad {port core_pin} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] findITerm $core_pin] ne "NULL"} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set scan_enable_pad [signal_pad test_scan_en p2c]
+set test_mode_pad   [signal_pad test_mode p2c]
+set chain_of        [dict create]
+set position_of     [dict create]
+set chain_lengths   {}
+set chain_problems  {}
+set chain_ends      {}
+
+for {set chain 0} {$chain < 8} {incr chain} {
+  set head    [signal_pad "pix_din\[$chain\]" p2c]
+  set tail    [signal_pad "lnk_dout\[$chain\]" c2p]
+  set length  0
+  set problem ""
+  set last    NULL
+  if {$head eq "NULL" || $tail eq "NULL"} {
+    set problem "chain $chain has no pad on pix_din\[$chain\] or lnk_dout\[$chain\]"
+  } else {
+    set net [[$head findITerm p2c] getNet]
+    while {$problem eq ""} {
+      set scan_inputs {}
+      set mux_inputs  {}
+      foreach iterm [reached_inputs $net] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD" && [is_scan_flop $inst]} {
+          lappend scan_inputs $inst
+        } elseif {$pin eq "A1" && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+          lappend mux_inputs $inst
+        }
+      }
+      if {[llength $scan_inputs] > 1} {
+        set problem "chain $chain forks into [llength $scan_inputs] scan inputs after $length flops"
+      } elseif {[llength $scan_inputs] == 1} {
+        set flop [lindex $scan_inputs 0]
+        if {[dict exists $chain_of [$flop getName]]} {
+          set problem "chain $chain reaches [$flop getName] a second time"
+        } else {
+          dict set chain_of [$flop getName] $chain
+          dict set position_of [$flop getName] $length
+          incr length
+          set last $flop
+          set net [[$flop findITerm Q] getNet]
+        }
+      } elseif {[llength $mux_inputs] != 1} {
+        set problem "chain $chain stops after $length flops, with no test mode mux behind it"
+      } else {
+        set mux [lindex $mux_inputs 0]
+        set delivers 0
+        foreach iterm [reached_inputs [[$mux findITerm X] getNet]] {
+          if {[$iterm getInst] eq $tail && [[$iterm getMTerm] getName] eq "c2p"} {
+            set delivers 1
+          }
+        }
+        if {[source_inst [[$mux findITerm S] getNet]] ne $test_mode_pad} {
+          set problem "chain $chain ends on [$mux getName], which does not select on test_mode"
+        } elseif {!$delivers} {
+          set problem "chain $chain ends on [$mux getName], which does not drive the pad of lnk_dout\[$chain\]"
+        }
+        break
+      }
+    }
+  }
+  lappend chain_lengths $length
+  if {$problem ne ""} {
+    lappend chain_problems $problem
+  }
+  if {$last ne "NULL"} {
+    lappend chain_ends $last
+  }
+}
+
+report [expr {[llength $chain_problems] == 0}] \
+  "8 chains from pix_din\[7:0\] through test_mode muxes to lnk_dout\[7:0\] ([llength $chain_problems] broken[expr {[llength $chain_problems] ? ", first: [lindex $chain_problems 0]" : ""}])"
+
+report [expr {$scan_flops > 0 && [dict size $chain_of] == $scan_flops}] \
+  "every scan flop on exactly one chain ([dict size $chain_of] of $scan_flops)"
+
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+set longest  [tcl::mathfunc::max {*}$chain_lengths]
+report [expr {$shortest > 0 && $longest - $shortest <= 2}] \
+  "chain lengths within 2 of each other ($shortest to $longest flops: $chain_lengths)"
+
+# Sources are looked up once a net, since the enable nets are large
+set enable_sources [dict create]
+set stray_enables {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} {
+    continue
+  }
+  set net [[$inst findITerm SCE] getNet]
+  if {$net eq "NULL"} {
+    lappend stray_enables [$inst getName]
+    continue
+  }
+  if {![dict exists $enable_sources [$net getName]]} {
+    dict set enable_sources [$net getName] [source_inst $net]
+  }
+  if {$scan_enable_pad eq "NULL" || [dict get $enable_sources [$net getName]] ne $scan_enable_pad} {
+    lappend stray_enables [$inst getName]
+  }
+}
+report [expr {$scan_enable_pad ne "NULL" && [llength $stray_enables] == 0}] \
+  "every scan enable on test_scan_en ([llength $stray_enables] not[expr {[llength $stray_enables] ? ", first [lindex $stray_enables 0]" : ""}])"
+
+set first_stage_ends {}
+foreach inst $chain_ends {
+  if {[string match *sync_stage1* [$inst getName]]} {
+    lappend first_stage_ends [$inst getName]
+  }
+}
+report [expr {[llength $first_stage_ends] == 0}] \
+  "no chain ends on a synchronizer first stage ([llength $first_stage_ends] found[expr {[llength $first_stage_ends] ? ", [lindex $first_stage_ends 0]" : ""}])"
+
+# The second stage is the flop whose D the first stage drives. It must
+# follow the first stage directly on the same chain.
+set groups 0
+set split_groups {}
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst] || ![string match *sync_stage1* [$inst getName]]} {
+    continue
+  }
+  incr groups
+  set name [$inst getName]
+  set next {}
+  foreach iterm [reached_inputs [[$inst findITerm Q] getNet]] {
+    if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop [$iterm getInst]]} {
+      lappend next [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $next] != 1 || ![dict exists $chain_of $name] || ![dict exists $chain_of [lindex $next 0]] ||
+      [dict get $chain_of $name] != [dict get $chain_of [lindex $next 0]] ||
+      [dict get $position_of [lindex $next 0]] != [dict get $position_of $name] + 1} {
+    lappend split_groups $name
+  }
+}
+report [expr {$groups > 0 && [llength $split_groups] == 0}] \
+  "synchronizer stages adjacent on their chain, first stage first ([expr {$groups - [llength $split_groups]}] of $groups[expr {[llength $split_groups] ? ", first apart [lindex $split_groups 0]" : ""}])"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

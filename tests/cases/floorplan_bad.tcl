@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_bad.tcl -- placed database with two planted floorplan faults
+# floorplan_bad.tcl -- placed database with planted floorplan and scan faults
 # ============================================================================
 
 # Usage: openroad -no_init -exit tests/cases/floorplan_bad.tcl
@@ -26,6 +26,39 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {[$core xMin] + 2000}] [expr {[$core yMin] + 3780}]
     break
   }
+}
+
+# Scan input behind a synchronizer first stage left open, so that its chain
+# ends on the first stage and loses the flops after it
+set opened ""
+foreach inst [$block getInsts] {
+  if {$opened ne "" || ![string match sg13g2_sdf* [[$inst getMaster] getName]] ||
+      ![string match *sync_stage1* [$inst getName]]} {
+    continue
+  }
+  set pending [list [[$inst findITerm Q] getNet]]
+  while {[llength $pending] && $opened eq ""} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        set opened [[$iterm getInst] getName]
+        $iterm disconnect
+        break
+      }
+      if {$pin eq "A" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+}
+if {$opened eq ""} {
+  puts "no stitched synchronizer first stage found, scan fault not planted"
+} else {
+  puts "scan input of $opened left open"
 }
 
 write_db $::env(BAD_ODB)

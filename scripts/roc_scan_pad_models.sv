@@ -1,0 +1,67 @@
+// ============================================================================
+// roc_scan_pad_models.sv -- pad ring cells for gate netlist simulation
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Signal pads
+// ----------------------------------------------------------------------------
+
+module sg13g2_IOPadIn (
+    input  wire pad,
+    output wire p2c
+);
+
+    assign p2c = pad;
+
+endmodule
+
+module sg13g2_IOPadOut16mA (
+    input  wire c2p,
+    output wire pad
+);
+
+    assign pad = c2p;
+
+endmodule
+
+module bondpad_70x70 (
+    input wire pad
+);
+endmodule
+
+// ----------------------------------------------------------------------------
+// Supply pads, corners and fillers
+// ----------------------------------------------------------------------------
+
+module sg13g2_IOPadVdd;
+endmodule
+
+module sg13g2_IOPadVss;
+endmodule
+
+module sg13g2_IOPadIOVdd;
+endmodule
+
+module sg13g2_IOPadIOVss;
+endmodule
+
+module sg13g2_Corner;
+endmodule
+
+module sg13g2_Filler200;
+endmodule
+
+module sg13g2_Filler400;
+endmodule
+
+module sg13g2_Filler1000;
+endmodule
+
+module sg13g2_Filler2000;
+endmodule
+
+module sg13g2_Filler4000;
+endmodule
+
+module sg13g2_Filler10000;
+endmodule
