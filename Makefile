@@ -17,7 +17,7 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all ci lock bench model-test synth floorplan place early cts route final \
         floorplan-check clock-gating-check four-state-check tm2-spacing-check \
-        scan-flush-check four-state-netlist-check signoff clean
+        scan-flush-check four-state-netlist-check power-check sram-clock-check signoff clean
 
 all: place
 
@@ -121,6 +121,29 @@ scan-flush-check:
 	  echo "scan flush check passed a netlist with a broken chain"; exit 1; fi
 	grep -E '^FAIL  chain [0-7]: ' build/scan_check/bad.log
 	grep -E '^SCAN-FLUSH FAIL' build/scan_check/bad.log
+
+# Power of the three workloads from the final netlist and its SPEF, and a
+# copy with a macro selected in idle, which must fail
+FINAL_ODB  ?= $(RESULTS)/6_final.odb
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+
+power-check:
+	mkdir -p build/power_check
+	scripts/check_power.sh $(FINAL_ODB) $(FINAL_SPEF)
+	if tests/cases/power_bad.sh $(FINAL_ODB) $(FINAL_SPEF) \
+	  > build/power_check/bad.log 2>&1; then \
+	  echo "power check passed a database with a macro selected in idle"; exit 1; fi
+	grep -E '^FAIL  idle: [0-9]+ macro clock edges select a macro, on [1-9]' build/power_check/bad.log
+
+# SRAM clock lead over the registers around each macro (0.9 ns at the slow
+# corner) and hold on every macro input, and a copy with planted faults
+sram-clock-check:
+	mkdir -p build/sram_check
+	scripts/check_sram_clock.sh $(FINAL_ODB) $(FINAL_SPEF)
+	if tests/cases/sram_clock_bad.sh $(FINAL_ODB) $(FINAL_SPEF) > build/sram_check/bad.log 2>&1; then \
+	  echo "SRAM clock check passed a database with planted faults"; exit 1; fi
+	grep -F 'FAIL  u_frame_buf/g_macro[2] leads' build/sram_check/bad/slow.log
+	grep -F 'FAIL  u_dt_table A_CLK passes' build/sram_check/bad/slow.log
 
 # The four-state reset run on the final netlist, and on one with a reset cut
 four-state-netlist-check:
