@@ -146,6 +146,25 @@ E7   mbist           ``A_BIST_EN`` at 1 on every macro     The macros take the B
 5. Flow Use
 ===========
 
-The flow reads ``roc_chip_func.sdc`` as its SDC and reads it again after clock tree synthesis with
+The flow reads ``roc_chip_flow.sdc``, which reads ``roc_chip_func.sdc`` and then changes two things for place and
+route only. ``test_scan_en`` is left free, so that hold repair also covers the shift path from each flop to the next
+one in its chain. The outputs timed against ``lnk_clk`` and ``pix_sclk`` are taken out of the flow's repair, because
+with both corners loaded the latency of a forwarded clock at its port mixes the corners. Sign-off times these outputs
+one corner at a time from ``roc_chip_func.sdc``. The flow reads its SDC again after clock tree synthesis with
 ``::clock_tree_built`` set to 1, so that the clocks it creates again are propagated. No budget depends on the built
 tree, because every port is on a pad and is timed against its clock at the pin.
+
+After the tree the flow adds fixed delay chains where the port timing is structural (``flow/post_cts.tcl``), as listed
+below.
+
+==============================  =============================  ======================================================
+Where                           Chain                          Reason
+==============================  =============================  ======================================================
+Output pads on ``lnk_clk`` and  5 ``sg13g2_dlygate4sd3_1``     the forwarded clock's register drives its pad
+``pix_sclk`` (29 pads)                                         directly, so the data pads would change before it
+Data input pads (35 pads)       6 ``sg13g2_dlygate4sd3_1``     in ``scan_shift`` inputs are timed against
+                                                               ``core_clk`` at its pin, 3 to 5 ns ahead of the
+                                                               registers behind them
+Core reset synchronizer clock   3 ``sg13g2_dlygate4sd3_1``     the synchronizer sits on the root branch, ahead of
+                                                               the gated registers whose removal it must meet
+==============================  =============================  ======================================================

@@ -138,10 +138,12 @@ export CTS_BUF_DISTANCE = 200
 # no longer set at this stage.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 
-# Delay cells on the core reset synchronizer's clock and on every output
-# pad input timed against a forwarded clock (flow/post_cts.tcl)
+# Delay cells on the core reset synchronizer's clock, on every output pad
+# input timed against a forwarded clock and behind every data input pad
+# (flow/post_cts.tcl)
 export ROC_RESET_CLOCK_DELAY ?= 3
 export ROC_OUTPUT_DELAY      ?= 5
+export ROC_INPUT_DELAY       ?= 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
@@ -153,10 +155,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # which the floorplan reads and placement then follows.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 
-# Repair at global route overflowed the router in the trial runs (GRT-0232)
-# and is slow at this size, so timing is repaired after the tree and
-# closed by ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Slew, capacitance and timing are repaired again with global-route
+# parasitics. Without it (run F1), weak gates were left on long wires.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Antenna repair after global route, and after detailed route if any remain
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

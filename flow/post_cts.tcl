@@ -70,11 +70,42 @@ foreach pad $delayed_pads {
 }
 utl::info FLW 930 "[llength $delayed_pads] output pads get $output_delay_cells delay cells each."
 
+# In scan shift the data inputs are timed against core_clk at its pin,
+# while the registers behind them are clocked 3 to 5 ns later through the
+# tree, so every data input pad drives its loads through a delay chain.
+# In the functional mode these inputs are timed against pix_sclk or
+# ring_clk, with over 10 ns of setup margin.
+set input_delay_cells $::env(ROC_INPUT_DELAY)
+set delayed_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ne "sg13g2_IOPadIn"} {
+    continue
+  }
+  if {$name in {u_pad_core_clk u_pad_ring_clk u_pad_rst_n u_pad_test_mode u_pad_test_scan_en}} {
+    continue
+  }
+  lappend delayed_inputs $name
+}
+set chain_index 0
+foreach pad $delayed_inputs {
+  set input_net [get_nets -of_objects [get_pins $pad/p2c]]
+  set load_pins [get_pins -of_objects $input_net -filter "direction == input"]
+  for {set index 0} {$index < $input_delay_cells} {incr index} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $load_pins \
+      -buffer_name input_hold_${chain_index}_$index -net_name input_hold_${chain_index}_$index
+  }
+  incr chain_index
+}
+utl::info FLW 931 "[llength $delayed_inputs] input pads get $input_delay_cells delay cells each."
+
 estimate_parasitics -placement
 
-# Setup, then hold at both corners
+# Setup, then hold at both corners. Hold cells can land in front of large
+# loads, so slew and capacitance are repaired again after them.
 repair_timing_helper -setup
 repair_timing_helper -hold
+repair_design_helper
 report_worst_slack -max
 report_worst_slack -min
 

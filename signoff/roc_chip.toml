@@ -120,6 +120,6 @@ reason = "scan chains and the scan output muxes are added by the flow after plac
 # ----------------------------------------------------------------------------
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns  = "full_load_from_ns"
 to_ns    = "full_load_to_ns"
