@@ -120,8 +120,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Setup repair follows repair_design, ahead of detailed placement.
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# Hold is repaired against both corners after the clock tree.
+# Hold is repaired against both corners after the clock tree. Slew and
+# capacitance are repaired with a 20% margin, since extraction gives more
+# load than the estimates (run F2: 107 capacitance misses).
 export HOLD_SLACK_MARGIN = 0.03
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -129,8 +133,12 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
 # eight sinks at most and long root wires are buffered every 200 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+export CTS_CLUSTER_SIZE     = 8
+export CTS_BUF_DISTANCE     = 200
+
+# Leaf clusters stay within 50 um, since wider ones left leaf clock slews
+# of up to 391 ps at the typical corner (run F2, limit 150 ps).
+export CTS_CLUSTER_DIAMETER = 50
 
 # The packer strip is released before the tree is built. Timing is
 # repaired in the post hook, after the SDC has been read again with
@@ -142,8 +150,9 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 # input timed against a forwarded clock and behind every data input pad
 # (flow/post_cts.tcl)
 export ROC_RESET_CLOCK_DELAY ?= 3
-export ROC_OUTPUT_DELAY      ?= 5
-export ROC_INPUT_DELAY       ?= 6
+export ROC_PORT_CLOCK_DELAY  ?= 4
+export ROC_OUTPUT_DELAY      ?= 9
+export ROC_INPUT_DELAY       ?= 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 

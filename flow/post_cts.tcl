@@ -40,6 +40,30 @@ if {$reset_delay_cells > 0} {
     -buffer_name reset_skew_drive -net_name reset_skew_drive
 }
 
+# The registers of the forwarded clocks, lnk_clk and pix_sclk, sit on the
+# root branch about 2.6 ns ahead of the other port registers (port skew in
+# scan shift, limit 1.2 ns). Their clocks are delayed, and the data pads
+# below get the same delay on top of their own chains.
+set port_delay_cells $::env(ROC_PORT_CLOCK_DELAY)
+foreach register {lnk_clk pix_sclk} {
+  set clock_pin [get_pins u_core/u_clocks/${register}\$*/CLK]
+  for {set index 0} {$index < $port_delay_cells} {incr index} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clock_pin \
+      -buffer_name ${register}_skew_$index -net_name ${register}_skew_$index
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
+    -buffer_name ${register}_skew_drive -net_name ${register}_skew_drive
+}
+
+# The ring node's tree hangs from its clock mux and starts about 1.4 ns
+# ahead of the other port registers in scan shift, so its root gets one
+# delay cell. In the functional mode it runs on ring_clk, which meets the
+# core only through bounded crossings.
+set ring_root_pins [get_pins -of_objects [get_nets -of_objects [get_pins u_core/u_clocks/u_ring_clock_mux/u_cell/X]] \
+  -filter "direction == input"]
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $ring_root_pins \
+  -buffer_name ring_clock_skew -net_name ring_clock_skew
+
 # Outputs timed against a forwarded clock (lnk_clk, pix_sclk) miss hold
 # because the clock register drives its pad directly while the data pads
 # follow their registers at once. Each data pad input gets a chain of

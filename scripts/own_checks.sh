@@ -4,6 +4,7 @@
 # ============================================================================
 
 # Usage: scripts/own_checks.sh KEY=TARGET ...
+# Environment: MAKE_ARGS (passed to each make, for example WORK=FOLDER).
 # Runs each make target. A failing target must stand in signoff/pending
 # under its key (a key without a colon), else this script fails.
 
@@ -13,7 +14,7 @@ status=0
 for entry in "$@"; do
     key=${entry%%=*}
     target=${entry#*=}
-    if make --no-print-directory "$target" > "build/own_checks/$key.log" 2>&1; then
+    if make --no-print-directory $MAKE_ARGS "$target" > "build/own_checks/$key.log" 2>&1; then
         echo "pass  $key ($target)"
     elif grep -q "^$key " signoff/pending; then
         echo "open  $key ($target), listed in signoff/pending"

@@ -32,8 +32,8 @@ if {$net eq ""} {
   exit 2
 }
 
-# Back from the pad through buffers to the register
-for {set depth 0} {$depth < 16} {incr depth} {
+# Back from the pad through buffers and delay cells to the register
+for {set depth 0} {$depth < 32} {incr depth} {
   if {![regexp -indices "\\.(X|Q)\\(\\s*[quoted $net]\\s*\\)" $text output_pin]} {
     puts "no driver of $net"
     exit 2
@@ -41,7 +41,7 @@ for {set depth 0} {$depth < 16} {incr depth} {
   lassign [statement_at [lindex $output_pin 0]] first last
   set statement [string range $text $first $last]
   regexp {^\s*(\S+)\s+(\S+)} $statement -> cell inst
-  if {![string match sg13g2_buf_* $cell]} {
+  if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_dlygate* $cell]} {
     break
   }
   regexp {\.A\(\s*([^()]*?)\s*\)} $statement -> net
