@@ -11,13 +11,15 @@ DESIGN    := roc_chip
 CONFIG    := signoff/$(DESIGN).toml
 WORK      := $(CURDIR)/build/orfs
 RESULTS   := $(WORK)/results/ihp-sg13g2/$(DESIGN)/base
+REPORTS   := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+LOGS      := $(WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
              NUM_CORES=$(NUM_CORES)
 
-.PHONY: all ci lock bench model-test synth floorplan place early cts route final \
+.PHONY: all ci lock bench model-test synth floorplan place early cts route eco final \
         floorplan-check clock-gating-check four-state-check tm2-spacing-check \
-        scan-flush-check four-state-netlist-check power-check sram-clock-check signoff clean
+        scan-flush-check four-state-netlist-check power-check sram-clock-check handoff signoff clean
 
 all: place
 
@@ -55,9 +57,57 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# Timing ECO on the routed database: slew, capacitance and setup at the
+# slow corner, hold at the fast corner, both with the functional
+# constraints, then hold in scan shift at both corners. It is not part of
+# the build yet, since its detailed route of the changed nets has not
+# converged (runs/first_full_pass.rst).
+ECO_ENV := ROC_FUNC_SDC=$(CURDIR)/constraints/roc_chip_func.sdc \
+           ROC_HOME=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+           SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib NUM_CORES=$(NUM_CORES) \
+           ECO_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+           ECO_REPORT_DIR=$(REPORTS) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+
+eco: route
+	env $(ECO_ENV) ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/5_4_eco_setup.odb \
+	  ECO_SDC=$(CURDIR)/constraints/roc_chip_flow.sdc ECO_CORNER=slow ECO_STEP=setup \
+	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_4_eco_setup.log 2>&1
+	env $(ECO_ENV) ECO_IN=$(RESULTS)/5_4_eco_setup.odb ECO_OUT=$(RESULTS)/5_5_eco_hold.odb \
+	  ECO_SDC=$(CURDIR)/constraints/roc_chip_flow.sdc ECO_CORNER=fast ECO_STEP=hold \
+	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_5_eco_hold.log 2>&1
+	env $(ECO_ENV) ECO_IN=$(RESULTS)/5_5_eco_hold.odb ECO_OUT=$(RESULTS)/5_6_eco_scan_hold.odb \
+	  ECO_SDC=$(CURDIR)/constraints/roc_chip_scan_shift.sdc ECO_CORNER=both ECO_STEP=hold \
+	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_6_eco_scan_hold.log 2>&1
+
 # Final database, extraction, netlist and the streamed GDS
 final: route
 	$(ORFS) finish
+
+$(RESULTS)/6_final.gds $(RESULTS)/6_final.def:
+	$(ORFS) finish
+
+# Hand-off views: GDS, abstract LEF, Liberty timing views at each corner
+# (one session a corner), netlist, SPEF and the mode SDCs
+HANDOFF := build/handoff
+
+handoff: chip-gds
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	  HANDOFF_CORNER=$$corner FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef \
+	  HANDOFF_DIR=$(HANDOFF) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib ROC_FUNC_SDC=$(CURDIR)/constraints/roc_chip_func.sdc \
+	  openroad -no_init -exit flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(GDS_OUT) $(HANDOFF)/roc_chip.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/roc_chip.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/roc_chip.spef
+	cp constraints/roc_chip_func.sdc constraints/roc_chip_scan_shift.sdc constraints/roc_chip_mbist.sdc $(HANDOFF)/
+	ls $(HANDOFF)
+
+# The chip GDS with seal ring and fill, from the streamed one
+GDS_WORK := $(WORK)/gds
+GDS_OUT  := $(RESULTS)/roc_chip_final.gds
+include flow/gds.mk
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early
@@ -109,7 +159,7 @@ include flow/image.mk
 # Checks of the final layout
 # ----------------------------------------------------------------------------
 
-CHIP_GDS      ?= $(RESULTS)/6_final.gds
+CHIP_GDS      ?= $(RESULTS)/roc_chip_final.gds
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 
 # Every chain of the final netlist must deliver its pattern, and a netlist
@@ -170,8 +220,15 @@ tm2-spacing-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# Every result is rebuilt from the checkout: the own checks run first, and
+# each miss must stand in signoff/pending; then every check of signoff.
+OWN_CHECKS := four_state=four-state-netlist-check scan_flush=scan-flush-check power=power-check \
+              tm2_spacing=tm2-spacing-check sram_clock=sram-clock-check
+
+signoff: final chip-gds
+	scripts/own_checks.sh $(OWN_CHECKS); own=$$?; \
+	  $(SIGNOFF) run $(CONFIG); status=$$?; \
+	  test $$own -eq 0 && test $$status -eq 0
 
 clean:
 	rm -rf build/orfs build/signoff

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.mk -- picture of the placed layout
+# image.mk -- pictures of the placed and routed layout
 # ============================================================================
 
 # Included by the repository Makefile, which sets FLOW_HOME, ORFS, WORK and
@@ -17,6 +17,21 @@ place-image: $(RESULTS)/3_place.odb
 	  openroad -no_init -exit $(FLOW_HOME)/scripts/write_def.tcl
 	klayout -zz -r flow/layout_image.py \
 	  -rd def_file=$(RESULTS)/3_place.def -rd png=$(PLACE_IMAGE) \
+	  -rd lyt=$(WORK)/objects/ihp-sg13g2/roc_chip/base/klayout.lyt \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  -rd hide="$(IMAGE_LAYERS)" -rd width=800
+
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+
+ROUTE_IMAGE ?= runs/roc_chip_route.png
+
+.PHONY: route-image
+
+route-image: $(RESULTS)/6_final.def
+	klayout -zz -r flow/layout_image.py \
+	  -rd def_file=$(RESULTS)/6_final.def -rd png=$(ROUTE_IMAGE) \
 	  -rd lyt=$(WORK)/objects/ihp-sg13g2/roc_chip/base/klayout.lyt \
 	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	  -rd hide="$(IMAGE_LAYERS)" -rd width=800

@@ -13,7 +13,7 @@ results = "build/orfs/results/ihp-sg13g2/roc_chip/base"
 [files]
 synth = "$results/1_2_yosys.v"
 odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+gds   = "$results/roc_chip_final.gds"
 
 # ----------------------------------------------------------------------------
 # Corners (pad cells need their own Liberty)
