@@ -2,10 +2,12 @@
 Run Table
 =========
 
-Every flow run that decided something is listed below, in order. WNS and TNS are setup figures at the slow corner in
-``func`` from the flow's report at the stage reached, with ideal clocks. Hold is the number of hold violations at
-ideal clocks. Overflow is from a global route where one was run. Area is the utilization of cells and macros over
-the 2,721.6 um core. The records give the cause and the fix of each step.
+Every flow run that decided something is listed below, in order. For runs P1 to T3, WNS and TNS are setup figures at
+the slow corner in ``func`` from the flow's report at the stage reached, with ideal clocks, and hold is the number of
+hold violations at ideal clocks. For runs F1 to F3 they come from ``signoff`` on the final database (extracted
+parasitics, one corner at a time), and hold is the number of hold endpoints that miss in any mode at the fast corner.
+Overflow is from a global route where one was run. Area is the utilization of cells, taps and macros over the core
+(2,721.6 um up to T3, 2,751.84 um from F1 on). The records give the cause and the fix of each step.
 
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 Run    Change                                              Stage       WNS (ns)  TNS (ns)   Hold   Overflow  DRC  Area    Record
@@ -23,9 +25,16 @@ P9     link quiet time, ``SWAP_DELAY`` (commit 5fcd89d)    placement   -0.48    
 T1     tree on P7, root enable registers delayed           tree        -0.05     -0.20      -      -         -    56%     clock_tree_trial.rst
 T2     tree on P9, same hooks                              tree        -1.33     -50.9      -      -         -    -       clock_tree_trial.rst
 T3     global route of T1                                  global rt.  -         -          -      80        -    -       clock_tree_trial.rst
+F1     RTL freeze, 53% core, scan stitched, 100 um         GDS         -4.00     -124.0     101    0         0    -       first_full_pass.rst
+       channels, global-route repair off
+F2     delay chains on inputs, repair after hold and at    GDS         -2.61     -41.96     135    0         0    55.8%   first_full_pass.rst
+       global route
+F3     port-register clock delays, 50 um leaf clusters,    final db    -2.96     -49.94     82     0         0    -       first_full_pass.rst
+       20% slew and capacitance margin
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
 that the figure was not measured in that run. The tree runs T1 and T2 give slack measured at the slow corner alone,
-and their hold misses are described in the record. No run has reached detailed routing or GDS, so no DRC count exists
-yet.
+and their hold misses are described in the record. The DRC column of F1 to F3 is the detailed router's own count
+at the end of routing; the kit's decks are reported in the record. F2's area is from the final database; F1's was
+not measured after placement (53.4%).

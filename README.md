@@ -8,48 +8,56 @@ core cycles. A timing port takes the exposure marker and issues the counter swap
 loads the tables and runs the memory self-test. The chip is flat, in IHP SG13G2 at 103 MHz (`core_clk` 9.708 ns),
 with a 92-site pad ring, 13 SRAM macros and about 32,000 standard cells.
 
-![Placed layout](runs/roc_chip_place.png)
+![Routed layout](runs/roc_chip_route.png)
 
-The picture is the placed trial layout (run P9 in `runs/runs.rst`): pads on all four sides, the six SRAM rows in
-facing pairs, the dead-time SRAM west of them, and the empty keep-out square at the southwest core corner.
+The picture is the routed chip of run F2 (`runs/runs.rst`): pads and bond pads on all four sides, the six SRAM rows
+in facing pairs with their 100 um pin channels, the dead-time SRAM west of them, the packer strip on the east side,
+and the empty keep-out square at the southwest core corner.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through detailed placement exist at full size.
-Clock tree, routing, GDS and a full `signoff` run are not done yet, and the RTL is not frozen.
+The design is **not signed off**. The RTL is frozen (`rtl/` as of commit `5fcd89d`). The full chip has been routed to
+GDS with seal ring and fill (run F2), and one complete `signoff` run of every check, in every mode, has been made on
+it (`runs/first_full_pass.rst`). Its verdict is SIGNOFF FAIL, and every miss stands in `signoff/pending` with its
+figure.
 
-Closed: the specification, interface and review documents, the reference model, the full RTL, the eleven-run
-testbench with the frame-rate figure, the constraints of all three modes (the early `signoff` run passes its
-constraint checks on the placed database), the cell count and `STAGE_DEPTH`, and the trial placement within 5% of the
-period. Open: the mutant bar (listed in `signoff/pending`), scan chain stitching (flops are scan flops, the chains
-are not stitched, and the floorplan check holds only the flop types so far), the clock tree with the macro clock
-lead (a first tree, runs T1 to T3, meets the lead but leaves link output hold, a reset-trunk delay and route
-overflow open), routing, GDS, the full sign-off run, and the project's own power, scan-flush and TopMetal2 spacing
-scripts. The four-state check runs on the RTL only, not yet on the final netlist.
+Closed: the specification and review documents, the reference model, the frozen RTL, the testbench (eleven runs,
+also passing on the synthesized and the final netlist), coverage, the constraints of all three modes, equivalence of
+the final netlist, scan (eight balanced chains of 990 flops, flushed through the final netlist), the floorplan at
+53% utilization, the SRAM clock lead and macro input hold, placement legality, antennas, the power grid and its
+static IR drop at full load, power of the partial load, TopMetal2 spacing and the four-state reset run on the final
+netlist. LVS passed on run F1; the decks of run F2 are in `runs/first_full_pass.rst`, Section 6.
 
-Targets against measured results are listed below. Figures come from commit `5fcd89d`, and each names the run
-that made it.
+Open, each in `signoff/pending`: setup, recovery and hold misses at sign-off, slew and capacitance on long nets,
+leaf clock slew and the port skew of the forwarded-clock registers in scan shift, the reset synchronizer's first
+stage (it also feeds the clock gates), the 72 pad-to-bond-pad connections on TopMetal2, idle power (21.6% of full
+load) and the mutant bar. The post-route ECO script (`flow/eco.tcl`)
+repairs timing one corner at a time but its detailed route has not converged, so it is not part of the build.
+
+Targets against measured results are listed below. The layout figures come from run F2, whose flow is that of commit
+`6304af6`; RTL and bench figures from the same commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame period, sustained | at most 25,600 core cycles | 24,597 | bench run `throughput` (`signoff --only bench`) |
-| Last link word of a frame before the next marker | before 25,600 cycles | 24,809 cycles after its marker | bench run `workload` |
-| Bench runs | all pass, under 40 s together | 11 of 11 pass; 34.1 s alone, 45.5 s in the CI run (over the aim, open) | `signoff --only lock,design,bench` |
-| RTL coverage | 90% lines and branches | passed | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (80%), control 19 of 20 (95%); open, listed in `signoff/pending` | `signoff --only mutants` |
-| Cells (logic, buffers and ties aside) | about 32,000, by `STAGE_DEPTH` | 30,789 at `STAGE_DEPTH` 12 | run S1 |
-| Utilization (cells and macros over the core) | 53% at RTL freeze | 54.4% at placement (trial core 2,721.6 um) | run P9, floorplan check |
-| Setup slack at placement, slow corner, `func` | at least -0.49 ns (5% of the period) | -0.48 ns (TNS -4.75 ns) | run P9 |
-| Setup and hold, every mode, slow and fast, routed | slack at least 0 | not run | - |
-| Static IR drop at full load | at most 1.6% on each rail | not run | - |
-| Idle standard-cell power | at most 15% of full load | not run | - |
-| Partial-load standard-cell power | at most 60% of full load | not run | - |
-| Flops behind clock gates | at least 90%, two levels | 99.3% (7,868 of 7,920), 6,720 behind two gates, 9 level-1 and 480 level-2 gates | `make clock-gating-check` on run P9 |
-| No control output unknown after reset (four-state) | none unknown | 0 of 401 samples | `make four-state-check` (Icarus, RTL) |
-| DRC and LVS | clean | not run | - |
-
-`signoff/pending` lists the open mutant item with its figure. The full sign-off run, whose layout, timing and deck
-checks will add their own rows, has not been run yet, because no routed layout exists.
+| Frame period, sustained | at most 25,600 core cycles | 24,597 | bench run `throughput` |
+| Bench runs | all pass, under 40 s together | 11 of 11 pass, 21.7 s | `signoff --only bench` |
+| Bench on netlists | all pass | 22 of 22 (synthesized and final) | `signoff` gatesim, run F2 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.5% branches | `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open), control 19 of 20 | `signoff` mutants |
+| Utilization (cells, taps and macros over the core) | 53% at RTL freeze | 53.4% placed, 55.8% routed (core 2,751.84 um, die 3,480 um) | run F2, floorplan check |
+| Setup, slow corner, `func` | slack at least 0 | -2.61 ns, 72 endpoints (open) | `signoff` slack, run F2 |
+| Recovery, slow corner, `func` | slack at least 0 | -1.14 ns, 10 endpoints (open) | `signoff` slack, run F2 |
+| Hold, `func`, fast corner | slack at least 0 | -0.03 ns, 5 endpoints (open) | `signoff` slack, run F2 |
+| Hold, `scan_shift`, slow corner | slack at least 0 | -1.42 ns, 35 endpoints (open) | `signoff` slack, run F2 |
+| SRAM clock lead at the slow corner | at least 0.9 ns | 1.01 to 1.48 ns; macro input hold +0.467 ns slow, +0.020 ns fast | `make sram-clock-check`, run F2 |
+| Idle standard-cell power | at most 15% of full load | 21.6% (3.33 of 15.40 mW, open) | `make power-check`, run F2 |
+| Partial-load standard-cell power | at most 60% of full load | 58.8% | `make power-check`, run F2 |
+| Flops behind clock gates | at least 90%, two levels | 99.3%, 9 level-1 and 480 level-2 gates | `make clock-gating-check` |
+| Scan chains | 8 chains, every flop | 8 x 990, every chain delivers | `make scan-flush-check`, run F2 |
+| No control output unknown after reset | none unknown | 0 of 401 samples on the final netlist | `make four-state-netlist-check`, run F2 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, run F2 |
+| Static IR drop at 1.25 times full load | at most 1.6% on each rail | passed | `signoff` ir, run F2 |
+| DRC and LVS | clean | LVS clean on run F1; run F2 in `runs/first_full_pass.rst` | `signoff` decks |
 
 ## Repository
 
@@ -59,18 +67,18 @@ checks will add their own rows, has not been run yet, because no routed layout e
 | `tb/` | self-checking testbench (`roc_tb`), eleven runs |
 | `model/` | Python reference model and its tests |
 | `doc/` | specification, interface, constraints and design review (reStructuredText) |
-| `constraints/` | SDC for the modes `func`, `scan_shift` and `mbist` |
-| `flow/` | OpenROAD-flow-scripts configuration and Tcl hooks |
-| `scripts/` | project checks (floorplan and scan targets) |
+| `constraints/` | SDC for the modes `func`, `scan_shift` and `mbist`, and the flow's own SDC |
+| `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, ECO, seal ring and fill |
+| `scripts/` | the project's own checks (floorplan, scan, clock gating, four-state, power, SRAM clock, TopMetal2) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `runs/` | run table, run records and the layout picture |
+| `runs/` | run table, run records and the layout pictures |
 | `tests/cases/` | inputs written for the project's own tests |
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, together with OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with its built-in slang front end, Verilator, KLayout and the IHP SG13G2 PDK
-(`$PDK_ROOT/ihp-sg13g2`). Python 3 with pytest runs the model tests.
+(`$FLOW_HOME`), OpenROAD, Yosys with its built-in slang front end, Verilator, Icarus Verilog, KLayout and the IHP
+SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`). Python 3 with pytest runs the model tests.
 
 ## Use
 
@@ -79,7 +87,12 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the lock comparison, the model tests, `signoff run signoff/roc_chip.toml --only lock,design,bench,mutants,coverage`,
-synthesis and placement of the full chip, `signoff run --early` on the placed database, the floorplan check, the
-clock-gating check and the four-state reset simulation. Each of the last three must pass on the design and fail on a
-bad input from `tests/cases/`. `make place` builds through detailed
-placement, `make place-image` draws the picture, and `make signoff` runs every check of `signoff`.
+synthesis and placement of the full chip, `signoff run --early` on the placed database, the floorplan and scan
+check, the clock-gating check and the four-state reset simulation. Each of the last three must pass on the design and
+fail on a bad input from `tests/cases/`.
+
+`make signoff` rebuilds everything from the checkout to the final GDS with seal ring and fill (`make final chip-gds`,
+about 1.5 hours on eight threads), runs the project's own checks (`scripts/own_checks.sh`: four-state and scan flush
+on the final netlist, power, SRAM clock lead, TopMetal2 spacing; each must pass or stand in `signoff/pending`) and
+then every check of `signoff`. `make handoff` writes the hand-off views (GDS, LEF, Liberty at three corners,
+netlist, SPEF and SDC) to `build/handoff`.
