@@ -160,11 +160,18 @@ below.
 ==============================  =============================  ======================================================
 Where                           Chain                          Reason
 ==============================  =============================  ======================================================
-Output pads on ``lnk_clk`` and  5 ``sg13g2_dlygate4sd3_1``     the forwarded clock's register drives its pad
-``pix_sclk`` (29 pads)                                         directly, so the data pads would change before it
-Data input pads (35 pads)       6 ``sg13g2_dlygate4sd3_1``     in ``scan_shift`` inputs are timed against
+Output pads on ``lnk_clk`` and  9 ``sg13g2_dlygate4sd3_1``     the data pads must change after the forwarded clocks,
+``pix_sclk`` (29 pads)                                         whose registers drive their pads directly
+Clocks of the ``lnk_clk`` and   4 ``sg13g2_dlygate4sd3_1``     the registers sit on the root branch, 2.6 ns ahead of
+``pix_sclk`` registers                                         the other port registers in ``scan_shift``
+Root of the ring node's tree    1 ``sg13g2_dlygate4sd3_1``     1.4 ns ahead of the other port registers in
+                                                               ``scan_shift``
+Data input pads (35 pads)       8 ``sg13g2_dlygate4sd3_1``     in ``scan_shift`` inputs are timed against
                                                                ``core_clk`` at its pin, 3 to 5 ns ahead of the
                                                                registers behind them
 Core reset synchronizer clock   3 ``sg13g2_dlygate4sd3_1``     the synchronizer sits on the root branch, ahead of
                                                                the gated registers whose removal it must meet
 ==============================  =============================  ======================================================
+
+Run F2 used 5 cells in each output chain and 6 in each input chain, without the register and ring clock delays
+(``runs/first_full_pass.rst``).

@@ -120,6 +120,13 @@ clock gate passes its clock while ``test_scan_en`` is high, the reset synchroniz
 acts directly, and the ring core reset request is kept out of the core reset. The eight scan chains enter on
 ``pix_din[7:0]`` and leave on ``lnk_dout[7:0]``, where the flow inserts the output muxes under ``test_mode``.
 
+Every one of the 7,920 flip-flops is a scan flip-flop (``sg13g2_sdfrbpq``), and ``test_scan_en`` drives every scan
+enable. The flow stitches the chains after global placement (``flow/scan_stitch.tcl``). Chain j takes the j-th of
+eight bands of flip-flops from the south, with equal counts, so each chain holds 990 flip-flops, and runs west to
+east through 40 um columns, up and down in turn. The stages of each synchronizer are kept together, first stage
+first, so that no chain ends on a first stage and each stage but the last feeds only the next. A shift takes 990
+``core_clk`` cycles at 40 ns.
+
 4. Resets
 =========
 
