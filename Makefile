@@ -19,7 +19,8 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all ci lock bench model-test synth floorplan place early cts route eco final \
         floorplan-check clock-gating-check four-state-check tm2-spacing-check \
-        scan-flush-check four-state-netlist-check power-check sram-clock-check handoff signoff clean
+        scan-flush-check four-state-netlist-check power-check sram-clock-check signal-layers-check \
+        handoff signoff clean
 
 all: place
 
@@ -185,6 +186,17 @@ power-check:
 	  echo "power check passed a database with a macro selected in idle"; exit 1; fi
 	grep -E '^FAIL  idle: [0-9]+ macro clock edges select a macro, on [1-9]' build/power_check/bad.log
 
+# Signal routing on Metal1 to Metal5 in the final DEF, which stands in for
+# sign-off's top_layer item (see signoff/pending), and a planted TopMetal2
+# segment, which must fail
+signal-layers-check:
+	mkdir -p build/signal_layers
+	scripts/check_signal_layers.sh $(RESULTS)/6_final.def
+	tests/cases/signal_layers_bad.sh $(RESULTS)/6_final.def build/signal_layers/bad.def
+	if scripts/check_signal_layers.sh build/signal_layers/bad.def > build/signal_layers/bad.log 2>&1; then \
+	  echo "signal layer check passed a DEF with a TopMetal2 segment"; exit 1; fi
+	grep -E '^SIGNAL-LAYERS FAIL' build/signal_layers/bad.log
+
 # SRAM clock lead over the registers around each macro (0.9 ns at the slow
 # corner) and hold on every macro input, and a copy with planted faults
 sram-clock-check:
@@ -223,7 +235,7 @@ tm2-spacing-check:
 # Every result is rebuilt from the checkout: the own checks run first, and
 # each miss must stand in signoff/pending; then every check of signoff.
 OWN_CHECKS := four_state=four-state-netlist-check scan_flush=scan-flush-check power=power-check \
-              tm2_spacing=tm2-spacing-check sram_clock=sram-clock-check
+              tm2_spacing=tm2-spacing-check sram_clock=sram-clock-check signal_layers=signal-layers-check
 
 signoff: final chip-gds
 	scripts/own_checks.sh $(OWN_CHECKS); own=$$?; \

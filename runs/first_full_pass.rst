@@ -123,7 +123,7 @@ misses are listed below; each miss stands in ``signoff/pending`` with its figure
                       scan_shift hold -1.42 ns slow (35), -0.75 ns fast (130)
    FAIL  clocks       leaf clock slew 391 ps at the typical corner (34 of 7,920 pins, limit 150 ps);
                       port skew in scan shift 2.60 ns (5 of 69 port registers, limit 1.2 ns)
-   FAIL  routing      72 nets above Metal5: the pad-to-bond-pad connections of the pad ring on TopMetal2
+   FAIL  routing      top_layer: 72 nets above Metal5, core_clk on TopMetal2 at 1661.000 3375.000 um, ...
 
 The figures of ir, drc and lvs are in Section 6.
 
@@ -137,6 +137,7 @@ Scan flush, netlist      pass    8 chains of 990 flops deliver their patterns
 SRAM clock lead, hold    pass    lead 1.006 to 1.476 ns slow, 0.374 to 0.753 ns fast; worst macro input hold
                                  +0.467 ns slow, +0.020 ns fast (dead-time macro ``A_ADDR[4]``)
 TopMetal2 spacing        pass    no pair under 5 um beside a wide line over 50 um
+Signal layers            pass    0 shapes above Metal5 in 52,745 routed signal nets
 Power                    fail    idle 3.33 of 15.40 mW (21.6%, limit 15%); partial 58.8% (limit 60%)
 =======================  ======  =========================================================================
 
@@ -159,7 +160,9 @@ The diagnosis of each miss:
   limits the leaf cluster diameter to 50 um and delays the clocks of the ``lnk_clk`` and ``pix_sclk`` registers.
 - Crossings: ``roc_reset_sync`` gives ``rst_n_next`` from its first stage, which opens the unit clock gates one
   cycle before the release. This needs an RTL change (a third flop, with ``rst_n_next`` from the second stage).
-- Routing: the pad ring connects each signal pad to its bond pad on TopMetal2.
+- Routing: the 72 shapes are the chip's port terminals, 70 um squares on TopMetal2 over the bond pads (the DEF's
+  PINS section); the NETS section of the final DEF holds no wire or via above Metal5 in any of its 52,745 nets. The
+  item is listed as a tool limit, and ``scripts/check_signal_layers.sh`` stands in for it.
 - Idle power: 2.46 mW of the 3.33 mW are clock buffers, 1.47 mW of them on the ``div4_clk`` tree, which runs through
   idle to the lane receivers' ungated registers. This needs an RTL change (a level-1 gate on the lanes' ``div4_clk``
   branch).

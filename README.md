@@ -30,8 +30,9 @@ netlist. LVS passed on run F1; the decks of run F2 are in `runs/first_full_pass.
 
 Open, each in `signoff/pending`: setup, recovery and hold misses at sign-off, slew and capacitance on long nets,
 leaf clock slew and the port skew of the forwarded-clock registers in scan shift, the reset synchronizer's first
-stage (it also feeds the clock gates), the 72 pad-to-bond-pad connections on TopMetal2, idle power (21.6% of full
-load) and the mutant bar. The post-route ECO script (`flow/eco.tcl`)
+stage (it also feeds the clock gates), idle power (21.6% of full load) and the mutant bar. Sign-off's `top_layer`
+item counts the 72 port terminals on the bond pads (TopMetal2) as signal routing above Metal5; that row is marked as a
+tool limit, and `make signal-layers-check`, which finds no signal wire above Metal5, stands in for it. The post-route ECO script (`flow/eco.tcl`)
 repairs timing one corner at a time but its detailed route has not converged, so it is not part of the build.
 
 Targets against measured results are listed below. The layout figures come from run F2, whose flow is that of commit
@@ -93,6 +94,6 @@ fail on a bad input from `tests/cases/`.
 
 `make signoff` rebuilds everything from the checkout to the final GDS with seal ring and fill (`make final chip-gds`,
 about 1.5 hours on eight threads), runs the project's own checks (`scripts/own_checks.sh`: four-state and scan flush
-on the final netlist, power, SRAM clock lead, TopMetal2 spacing; each must pass or stand in `signoff/pending`) and
+on the final netlist, power, SRAM clock lead, TopMetal2 spacing, signal layers; each must pass or stand in `signoff/pending`) and
 then every check of `signoff`. `make handoff` writes the hand-off views (GDS, LEF, Liberty at three corners,
 netlist, SPEF and SDC) to `build/handoff`.
