@@ -48,9 +48,9 @@ R5   With a 0.2 to 0.5 ns macro clock lead,  serious   The macro clock pins are 
      about 2,800 pins.                                 the channels.
 R6   The platform places the pad rows 140    serious   Each die side adds 360 um to the core,  CI floorplan check
      um inside the die edge and the pads               so a 2,730 um core needs a die of       (utilization, core and
-     are 180 um deep, so a 3,250 um die                about 3,450 um. Both are set at RTL     die size)
-     leaves at most a 2,577 um core, where             freeze from 53% utilization.
-     the planned content reaches 59.5%
+     are 180 um deep, so a 3,250 um die                about 3,450 um. At RTL freeze the       die size)
+     leaves at most a 2,577 um core, where             core is 2,751.84 um and the die 3,480
+     the planned content reaches 59.5%                 um, from 53% utilization.
      utilization against 53%.
 R7   The two monitor sites and 16 lane pads  moderate  Lanes 16 to 31 take the 16 south sites  CI floorplan check (pin
      need 1,440 um, which does not fit in              next to the monitor sites, and lanes 0  sides and order)
