@@ -107,9 +107,10 @@ filled (``make chip-gds``, 245 s for the fill).
 5. Sign-off of F2
 =================
 
-One complete ``signoff run signoff/roc_chip.toml`` was made on F2's final database and filled GDS, in every mode at
-the slow, typical and fast corners, and the project's own checks ran on the same database. Its verdict and its
-misses are listed below; each miss stands in ``signoff/pending`` with its figure.
+One ``signoff run signoff/roc_chip.toml`` of every check was made on F2's final database and filled GDS, in every
+mode at the slow, typical and fast corners, and the project's own checks ran on the same database. Every check but
+the decks finished; the decks are in Section 6. The results and the misses are listed below; each miss stands in
+``signoff/pending`` with its figure.
 
 .. code-block:: text
 
@@ -125,7 +126,7 @@ misses are listed below; each miss stands in ``signoff/pending`` with its figure
                       port skew in scan shift 2.60 ns (5 of 69 port registers, limit 1.2 ns)
    FAIL  routing      top_layer: 72 nets above Metal5, core_clk on TopMetal2 at 1661.000 3375.000 um, ...
 
-The figures of ir, drc and lvs are in Section 6.
+The figures of ir, drc and lvs are in Section 6. ``rtl`` (the RTL lint and equivalence group) passed as well.
 
 Own checks on the same database:
 
@@ -149,7 +150,9 @@ The diagnosis of each miss:
   slow corner alone, ``flow/eco.tcl`` took the routed F2 from -1.63 ns to -0.43 ns (TNS -14.1 to -0.66 ns) in
   repair, but its detailed route of the changed nets did not converge: reading the routed database back, the
   router rejects its own off-grid access wires at SRAM and pad pins (DRT-1010), and rerouting every net on those
-  pins ended with about 200,000 violations in the first pass. The ECO stays outside the build until that is solved.
+  pins left about 370,000 violations after the first pass (the flow's own first pass had 8,900). A full global
+  route in place of the incremental one gave the same count (376,645), so the cause lies in how the router takes
+  the routed database back, and was not found. The ECO stays outside the build until that is solved.
 - Recovery: the reset trunk of ``u_core_reset_sync`` still reaches ten lane read registers late, behind the hold
   cells that removal checks at the latest gated leaves ask for.
 - Slew and capacitance: extraction gives more load than the global-route estimate that the repair used. F3
@@ -170,7 +173,47 @@ The diagnosis of each miss:
 6. Decks and Drop
 =================
 
-DECKS_PLACEHOLDER
+6. Decks and Drop
+=================
+
+Static IR drop passed at 1.25 times full-load power on both rails, with the ten core supply pads as the only
+sources. LVS passed (25 of 25 items, 3,326 s, in a ``signoff run --only decks`` on the same database and GDS, started
+beside the full run to have the deck results early). The kit's density deck took 68 minutes on the filled GDS. Every
+layer is inside its global limits, but ten 800 x 800 um windows fall below the local minimum:
+
+======================  ===================================  ======================================================
+Rule                    Windows (um)                          Cause
+======================  ===================================  ======================================================
+M1Fil.h to M4Fil.h,     (400, 400) to (1,200, 1,200), and     the keep-out square holds nothing below TopMetal1,
+AFil.g2                 four more Metal2 windows beside it    so the windows over it miss the 25% local minimum
+AFil.g2                 (400, 2,400) to (1,200, 3,200)        little Activ next to the west pads and the dead-time
+                                                              macro
+======================  ===================================  ======================================================
+
+Global densities: Activ 36.3%, GatPoly 16.0%, Metal1 37.9%, Metal2 35.1%, Metal3 45.3%, Metal4 49.2%, Metal5 50.4%,
+TopMetal1 39.3%, TopMetal2 41.2%. The fill around the keep-out must be denser, so that each window that covers the
+keep-out still reaches the minimum.
+
+The DRC decks gave these markers. The figures come from the ``--only decks`` run, which was further ahead than the
+full run's deck stage:
+
+=============================  =======  =================================================================================
+Rules                          Markers  Where and why
+=============================  =======  =================================================================================
+Pad.fR (Metal2 to TopMetal2)   1,031    at each of the 90 bond pads (metal exit length), and more on Metal2 and TopMetal2
+                                        at the east VDD pad; signoff notes the kit's bond pads against their I/O cells and
+                                        does not count those
+TV2.a, TV2.b                   95       TopVia2 size and spacing at x 3,137 to 3,147, y 2,535 to 2,539: the east VDD
+                                        pad feed now overlaps a VDD TopMetal2 strap, and its via array meets the grid's
+                                        vias there
+Density (local windows)        10       Section above
+Front end, wells, main tables  0
+=============================  =======  =================================================================================
+
+Two of signoff's six extra rule sets (``extra0`` and ``extra4``) had not finished after 110 minutes of CPU time in
+either run when the session stopped its runs, so the full run has no verdict for ``drc`` and ``lvs``, and the DRC
+markers above were not yet judged by signoff. Their rows go into ``signoff/pending`` once a run gives the items'
+names. The filled GDS carries about 1.6 million fill shapes, which the deck times follow.
 
 7. Run F3
 =========
@@ -202,4 +245,6 @@ hold to the hop from ``core_in_reset`` into the ring node. F3 had no GDS, deck o
 ==========
 
 The post-route ECO did not complete on any run (Section 5). F1's DRC deck was stopped after 80 minutes to free the
-machine, so F1 has no DRC figure. Run F3 has no full sign-off run.
+machine, so F1 has no DRC figure. F2's ``drc`` and ``lvs`` verdicts were not reached (Section 6). Run F3 has no full
+sign-off run. ``make signoff`` was not run from a clean checkout: F2 was built stage by stage with the committed
+scripts, and its final stages were run on that build.

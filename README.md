@@ -17,23 +17,27 @@ and the empty keep-out square at the southwest core corner.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (`rtl/` as of commit `5fcd89d`). The full chip has been routed to
-GDS with seal ring and fill (run F2), and one complete `signoff` run of every check, in every mode, has been made on
-it (`runs/first_full_pass.rst`). Its verdict is SIGNOFF FAIL, and every miss stands in `signoff/pending` with its
-figure.
+GDS with seal ring and fill (run F2), and one `signoff` run of every check, in every mode, has been made on it
+(`runs/first_full_pass.rst`). Every check but the DRC decks finished; those were still running when the session
+stopped. Every miss that signoff judged stands in `signoff/pending` with its figure.
 
 Closed: the specification and review documents, the reference model, the frozen RTL, the testbench (eleven runs,
 also passing on the synthesized and the final netlist), coverage, the constraints of all three modes, equivalence of
 the final netlist, scan (eight balanced chains of 990 flops, flushed through the final netlist), the floorplan at
 53% utilization, the SRAM clock lead and macro input hold, placement legality, antennas, the power grid and its
 static IR drop at full load, power of the partial load, TopMetal2 spacing and the four-state reset run on the final
-netlist. LVS passed on run F1; the decks of run F2 are in `runs/first_full_pass.rst`, Section 6.
+netlist, and LVS (run F2).
 
 Open, each in `signoff/pending`: setup, recovery and hold misses at sign-off, slew and capacitance on long nets,
 leaf clock slew and the port skew of the forwarded-clock registers in scan shift, the reset synchronizer's first
 stage (it also feeds the clock gates), idle power (21.6% of full load) and the mutant bar. Sign-off's `top_layer`
-item counts the 72 port terminals on the bond pads (TopMetal2) as signal routing above Metal5; that row is marked as a
-tool limit, and `make signal-layers-check`, which finds no signal wire above Metal5, stands in for it. The post-route ECO script (`flow/eco.tcl`)
-repairs timing one corner at a time but its detailed route has not converged, so it is not part of the build.
+item counts the 72 port terminals on the bond pads (TopMetal2) as signal routing above Metal5; that row is marked as
+a tool limit, and `make signal-layers-check`, which finds no signal wire above Metal5, stands in for it.
+
+Open outside `signoff/pending`, since signoff had not judged them when the session stopped: the DRC markers (TopVia2
+at the east VDD pad feed, local fill density in the windows over the keep-out, and the bond pads' Pad.fR) and two
+unfinished extra rule sets. The post-route ECO script (`flow/eco.tcl`) repairs timing one corner at a time, but its
+detailed route has not converged, so it is not part of the build.
 
 Targets against measured results are listed below. The layout figures come from run F2, whose flow is that of commit
 `6304af6`; RTL and bench figures from the same commit.
@@ -58,7 +62,8 @@ Targets against measured results are listed below. The layout figures come from 
 | No control output unknown after reset | none unknown | 0 of 401 samples on the final netlist | `make four-state-netlist-check`, run F2 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, run F2 |
 | Static IR drop at 1.25 times full load | at most 1.6% on each rail | passed | `signoff` ir, run F2 |
-| DRC and LVS | clean | LVS clean on run F1; run F2 in `runs/first_full_pass.rst` | `signoff` decks |
+| LVS | clean | clean | `signoff --only decks`, run F2 |
+| DRC | clean | open: Pad.fR at the bond pads, TV2.a/b at the east VDD feed, 10 local density windows at the keep-out; two extra rule sets unfinished | `signoff --only decks`, run F2 |
 
 ## Repository
 
