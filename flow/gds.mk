@@ -2,9 +2,9 @@
 # gds.mk -- seal ring, fill and density run of the chip GDS
 # ============================================================================
 
-# Included by the repository Makefile, which sets RESULTS. The GDS that the
-# flow streams from its final database comes in, and the chip GDS with seal
-# ring and fill goes out. Both stay in the layout of the DEF they share.
+# Included by the repository Makefile, which sets RESULTS. The seal ring and
+# the fill are added to the top cell of the GDS that the flow streams from
+# its final DEF.
 
 GDS_IN      ?= $(RESULTS)/6_final.gds
 GDS_DEF     ?= $(RESULTS)/6_final.def
@@ -25,12 +25,12 @@ chip-gds: $(GDS_OUT)
 # ----------------------------------------------------------------------------
 
 $(SEAL_RING_GDS): $(GDS_DEF) flow/seal_ring.sh
+	mkdir -p $(GDS_WORK)
 	flow/seal_ring.sh $(GDS_DEF) $@ > $(GDS_WORK)/sealring.log 2>&1 || \
 	  { tail -5 $(GDS_WORK)/sealring.log; exit 1; }
 	head -1 $(GDS_WORK)/sealring.log
 
 $(GDS_OUT): $(GDS_IN) $(GDS_DEF) $(SEAL_RING_GDS) flow/gds_fill.py
-	mkdir -p $(dir $@)
 	klayout -zz -r flow/gds_fill.py -rd gds_in=$(GDS_IN) -rd def_in=$(GDS_DEF) \
 	  -rd seal_gds=$(SEAL_RING_GDS) -rd gds_out=$@.part > $(GDS_WORK)/fill.log 2>&1 || \
 	  { tail -5 $(GDS_WORK)/fill.log; exit 1; }
@@ -45,6 +45,7 @@ $(GDS_OUT): $(GDS_IN) $(GDS_DEF) $(SEAL_RING_GDS) flow/gds_fill.py
 # fails the run; the log gives each layer's density against its limits.
 # Arguments: GDS, top cell, report path without its ending.
 define density_run
+rm -f $(3).lyrdb; \
 klayout -b -r $(DENSITY_DECK) -rd input=$(1) -rd topcell=$(2) \
   -rd report=$(3).lyrdb -rd log=/dev/null -rd run_mode=deep -rd threads=$(GDS_THREADS) \
   -rd drc_json=$(KIT_KLAYOUT)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
@@ -66,3 +67,4 @@ gds-density: $(GDS_OUT)
 gds-density-check: gds-density
 	if ( $(call density_run,$(SEAL_RING_GDS),sealring_top,$(GDS_WORK)/density_bad) ); then \
 	  echo "density run passed the seal ring alone"; exit 1; fi
+	@echo "density run fails on the seal ring alone, as it must"

@@ -56,19 +56,25 @@ FRONT_END_SHAPES = [
     (5, (3.1, 0.45, 4.1, 5.65)),
 ]
 
-# Spacings to drawn metal and between fill shapes are the platform's
-# (fill.json), but TopMetal fill is spaced 5 um, which is enough for the
-# global limits. Shapes run along the routing direction, long ones first and
-# short ones in what is left.
+# Metal fill keeps 0.5 um from drawn metal (MFil.c asks for 0.42), so that
+# it also reaches between routed wires. Shapes run along the routing
+# direction, long ones first and smaller ones in what is left. Metal2 and
+# Metal3 carry most of the core routing and are placed 0.6 um apart, which
+# lifts the windows beside the monitor keep-out over 25%. On the more open
+# Metal1, Metal4 and Metal5 the long shapes are 1.2 um apart, as in the
+# platform's fill.json, which keeps each under the global 60%. TopMetal fill
+# keeps the spacings of fill.json.
+DENSE = [(5.0, 2.0, 0.6), (2.0, 1.2, 0.6), (1.0, 1.0, 0.6)]
+OPEN = [(5.0, 2.0, 1.2), (2.0, 1.2, 0.6), (1.0, 1.0, 0.6)]
 METALS = [
-    # name        layer  direction     shapes (um)              to drawn  to fill
-    ("Metal1",    8,     "horizontal", [(5.0, 2.0), (2.0, 1.2)], 1.0,      1.2),
-    ("Metal2",    10,    "vertical",   [(5.0, 2.0), (2.0, 1.2)], 1.0,      1.2),
-    ("Metal3",    30,    "horizontal", [(5.0, 2.0), (2.0, 1.2)], 1.0,      1.2),
-    ("Metal4",    50,    "vertical",   [(5.0, 2.0), (2.0, 1.2)], 1.0,      1.2),
-    ("Metal5",    67,    "horizontal", [(5.0, 2.0), (2.0, 1.2)], 1.0,      1.2),
-    ("TopMetal1", 126,   "vertical",   [(10.0, 5.0)],            4.9,      5.0),
-    ("TopMetal2", 134,   "horizontal", [(10.0, 5.0)],            4.9,      5.0),
+    # name        layer  direction     passes (length, width, gap)  to drawn
+    ("Metal1",    8,     "horizontal", OPEN,                        0.5),
+    ("Metal2",    10,    "vertical",   DENSE,                       0.5),
+    ("Metal3",    30,    "horizontal", DENSE,                       0.5),
+    ("Metal4",    50,    "vertical",   OPEN,                        0.5),
+    ("Metal5",    67,    "horizontal", OPEN,                        0.5),
+    ("TopMetal1", 126,   "vertical",   [(10.0, 5.0, 5.0)],          4.9),
+    ("TopMetal2", 134,   "horizontal", [(10.0, 5.0, 5.0)],          4.9),
 ]
 
 # ----------------------------------------------------------------------------
@@ -174,22 +180,26 @@ for instance in top.each_inst():
 print(f"gds fill: {len(macros)} macro and pad cells, "
       f"{sum(map(len, macros.values()))} placed, read in {time.time() - started:.0f} s")
 
-# Fill units are placed in a cell of their own. Flattened, they took the
-# kit's density deck half as long again.
-fill_holder = layout.create_cell(f"{top_name}_fill")
+# Fill units are placed straight into the design's top cell, where
+# sign-off takes shapes that are added to the streamed GDS.
 counts = {}
 
 
-def fill(region, name, shapes, pitch):
-    """Places a unit of shapes on a pitch in region, with a per-polygon origin. Returns what is left."""
+def fill(region, name, shapes, size, gap):
+    """Places a unit of shapes, size wide and high, in region at gap from each other.
+
+    The origin is chosen for each polygon, and the fill is repeated with new
+    origins while units still fit. Returns the part of region that stays gap
+    away from every unit placed.
+    """
     unit = layout.create_cell(f"{top_name}_fill_{name}")
     for number, box in shapes:
         unit.shapes(layer_index(number, FILL_DATATYPE)).insert(pya.DBox(*box))
     left = pya.Region()
-    width, height = um(pitch[0]), um(pitch[1])
-    fill_holder.fill_region_multi(region, unit.cell_index(), pya.Box(0, 0, width, height),
-                                  pya.Vector(width, 0), pya.Vector(0, height),
-                                  pya.Vector(0, 0), left, pya.Box())
+    width, height, margin = um(size[0]), um(size[1]), um(gap)
+    top.fill_region_multi(region, unit.cell_index(), pya.Box(0, 0, width, height),
+                          pya.Vector(width + margin, 0), pya.Vector(0, height + margin),
+                          pya.Vector(margin, margin), left, pya.Box())
     counts[name] = sum(parent.child_inst().cell_inst.size() for parent in unit.each_parent_inst())
     return left
 
@@ -202,7 +212,7 @@ layer_started = time.time()
 front_end = fill_area - cell_outlines.sized(um(CELL_MARGIN_UM))
 for index in front_end_indexes:
     front_end -= pya.Region(top.shapes(index)).sized(um(CELL_MARGIN_UM))
-fill(front_end, "Activ_GatPoly", FRONT_END_SHAPES, FRONT_END_UNIT)
+fill(front_end, "Activ_GatPoly", FRONT_END_SHAPES, FRONT_END_UNIT, 0.0)
 print(f"gds fill: Activ and GatPoly in {time.time() - layer_started:.0f} s")
 
 # ----------------------------------------------------------------------------
@@ -210,7 +220,7 @@ print(f"gds fill: Activ and GatPoly in {time.time() - layer_started:.0f} s")
 # ----------------------------------------------------------------------------
 
 macro_indexes = list(macros)
-for name, number, direction, sizes, to_drawn, to_fill in METALS:
+for name, number, direction, passes, to_drawn in METALS:
     layer_started = time.time()
     indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
     drawn = pya.Region()
@@ -224,15 +234,10 @@ for name, number, direction, sizes, to_drawn, to_fill in METALS:
             drawn.insert(outlines)
     drawn += layer_blockages.get(name, pya.Region())
 
-    # Each shape sits centred in its pitch box, so the region keeps the
-    # drawn metal at the spacing less half the gap between fill shapes.
-    half_gap = to_fill / 2
-    region = fill_area - drawn.sized(um(to_drawn - half_gap))
-    for length, width in sizes:
+    region = fill_area - drawn.sized(um(to_drawn))
+    for length, width, gap in passes:
         size = (length, width) if direction == "horizontal" else (width, length)
-        box = (half_gap, half_gap, half_gap + size[0], half_gap + size[1])
-        pitch = (size[0] + to_fill, size[1] + to_fill)
-        region = fill(region, f"{name}_{length:g}x{width:g}", [(number, box)], pitch)
+        region = fill(region, f"{name}_{length:g}x{width:g}", [(number, (0, 0, *size))], size, gap)
     print(f"gds fill: {name} in {time.time() - layer_started:.0f} s")
 
 # ----------------------------------------------------------------------------
@@ -241,7 +246,6 @@ for name, number, direction, sizes, to_drawn, to_fill in METALS:
 
 for name, count in counts.items():
     print(f"gds fill: {name:<20} {count:>9} shapes")
-top.insert(pya.CellInstArray(fill_holder.cell_index(), pya.Trans()))
 
 # The kit's density deck takes its chip area from the prBoundary.
 top.shapes(layer_index(*BOUNDARY_LAYER)).insert(die_box)

@@ -61,13 +61,29 @@ proc shape_gap {box shape} {
   return [expr {max($gap_x, $gap_y)}]
 }
 
-# Array of TopVia2 cuts over a rectangle
-proc add_top_vias {swire via x1 y1 x2 y2 pitch margin} {
+# Array of TopVia2 cuts over a rectangle. No cut is placed inside one of
+# the keep-clear boxes: where the feed overlaps a strap of its own net,
+# the grid has already put its own TopVia2 array on the strap's crossing
+# with the ring, and a second array there breaks TV2.a and TV2.b.
+proc add_top_vias {swire via x1 y1 x2 y2 pitch margin keep_clear} {
+  set count 0
   for {set x [expr {$x1 + $margin}]} {$x <= $x2 - $margin} {incr x $pitch} {
     for {set y [expr {$y1 + $margin}]} {$y <= $y2 - $margin} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
+      set clear 1
+      foreach box $keep_clear {
+        lassign $box box_x1 box_y1 box_x2 box_y2
+        if {$x >= $box_x1 && $x <= $box_x2 && $y >= $box_y1 && $y <= $box_y2} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr count
+      }
     }
   }
+  return $count
 }
 
 # Each feed: pad master, rail pin, pin layer, net, and the feed layer on
@@ -191,21 +207,38 @@ foreach {master pin pin_layer_name net_name vertical_layer_name horizontal_layer
       odb::dbSBox_create $swire $layer $low $start $high $end STRIPE
     }
 
-    # Vias where the feed changes layer: at the rail and at the ring line
+    # Vias where the feed changes layer: at the rail and at the ring line,
+    # kept one via pitch clear of the net's own straps that the feed
+    # overlaps or touches
+    set feed_box [expr {$vertical ? [list $start $low $end $high] : [list $low $start $high $end]}]
+    set keep_clear {}
+    foreach shape $own_shapes {
+      if {[shape_gap $feed_box $shape] <= 0} {
+        lassign $shape x1 y1 x2 y2
+        lappend keep_clear [list [expr {$x1 - $via_pitch}] [expr {$y1 - $via_pitch}] \
+                                 [expr {$x2 + $via_pitch}] [expr {$y2 + $via_pitch}]]
+      }
+    }
+    set vias 0
     if {$layer ne $pin_layer} {
       if {$vertical} {
-        add_top_vias $swire $top_via $start $pin_y1 $end $pin_y2 $via_pitch $via_margin
+        incr vias [add_top_vias $swire $top_via $start $pin_y1 $end $pin_y2 $via_pitch $via_margin $keep_clear]
       } else {
-        add_top_vias $swire $top_via $pin_x1 $start $pin_x2 $end $via_pitch $via_margin
+        incr vias [add_top_vias $swire $top_via $pin_x1 $start $pin_x2 $end $via_pitch $via_margin $keep_clear]
       }
     }
     if {$layer ne $ring_layer} {
       if {$vertical} {
-        add_top_vias $swire $top_via $start $ring_y1 $end $ring_y2 $via_pitch $via_margin
+        incr vias [add_top_vias $swire $top_via $start $ring_y1 $end $ring_y2 $via_pitch $via_margin $keep_clear]
       } else {
-        add_top_vias $swire $top_via $ring_x1 $start $ring_x2 $end $via_pitch $via_margin
+        incr vias [add_top_vias $swire $top_via $ring_x1 $start $ring_x2 $end $via_pitch $via_margin $keep_clear]
       }
     }
+    if {$vias == 0} {
+      utl::error FLW 923 "The $net_name feed of pad [$inst getName] got no TopVia2 cut."
+    }
+    utl::info FLW 924 "[$inst getName]: $net_name feed on [$layer getName], $vias TopVia2 cuts,\
+      [llength $keep_clear] own straps kept clear."
     incr feed_count
   }
 }

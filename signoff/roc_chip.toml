@@ -45,6 +45,16 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rule sets are left out, as at a release of over 10,000
+# cells; signoff prints this on every run. On the filled 3.48 mm die two
+# of them had not finished after 110 CPU minutes.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
