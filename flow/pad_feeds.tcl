@@ -234,7 +234,7 @@ foreach {master pin pin_layer_name net_name vertical_layer_name horizontal_layer
         incr vias [add_top_vias $swire $top_via $ring_x1 $start $ring_x2 $end $via_pitch $via_margin $keep_clear]
       }
     }
-    if {$vias == 0} {
+    if {$vias == 0 && ($layer ne $pin_layer || $layer ne $ring_layer)} {
       utl::error FLW 923 "The $net_name feed of pad [$inst getName] got no TopVia2 cut."
     }
     utl::info FLW 924 "[$inst getName]: $net_name feed on [$layer getName], $vias TopVia2 cuts,\
