@@ -37,7 +37,8 @@ create_clock -name core_clk -period 9.708 [get_ports core_clk]
 create_generated_clock -name div2_clk -source [get_ports core_clk] \
     -edges {1 2 5} [leaf_pins u_core/u_clocks/u_div2_gate GCLK]
 create_generated_clock -name div4_clk -source [get_ports core_clk] \
-    -edges {1 2 9} [leaf_pins u_core/u_clocks/u_div4_gate GCLK]
+    -edges {1 2 9} [concat [leaf_pins u_core/u_clocks/u_div4_gate GCLK] \
+                       [leaf_pins u_core/u_clocks/u_gate_lanes_div4 GCLK]]
 
 # ----------------------------------------------------------------------------
 # Forwarded clocks

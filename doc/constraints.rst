@@ -39,6 +39,7 @@ Clock         Declared on                                  Period (ns)  High (ns
 ``core_clk``  port ``core_clk``                            9.708        4.854      -
 ``div2_clk``  ``GCLK`` of ``u_core/u_clocks/u_div2_gate``  19.416       4.854      1 2 5
 ``div4_clk``  ``GCLK`` of ``u_core/u_clocks/u_div4_gate``  38.832       4.854      1 2 9
+              and of ``u_gate_lanes_div4``
 ``lnk_clk``   port ``lnk_clk`` (from ``lnk_clk_q``)        19.416       9.708      1 3 5
 ``pix_sclk``  port ``pix_sclk`` (from ``pix_sclk_q``)      38.832       19.416     1 5 9
 ``ring_clk``  port ``ring_clk``                            100.0        50.0       -

@@ -278,7 +278,7 @@ only after the previous one has returned. A packet that arrives while the node s
 result.
 
 ``ring_din`` is sampled at rising edges of ``ring_clk`` and ``ring_dout`` is launched at rising edges. The host keeps
-``ring_din`` low while ``rst_n`` is low and for the first two ``ring_clk`` cycles after ``rst_n`` rises.
+``ring_din`` low while ``rst_n`` is low and for the first three ``ring_clk`` cycles after ``rst_n`` rises.
 
 5.3 Error Status
 ----------------
@@ -491,9 +491,9 @@ Staurolite-ROC Specification, Sections 4.1 and 4.5. This section gives what the 
 ---------
 
 ``rst_n`` must be low for at least 200 ns. After it rises, ``pix_sclk`` and ``lnk_clk`` start within 8 ``core_clk``
-cycles, and ``tim_busy`` is low by the fourth ``pix_sclk`` rising edge. The first ring packet, starting at the third
-``ring_clk`` rising edge after ``rst_n`` rises or later, is answered normally. The tables hold undefined data and must
-be loaded.
+cycles, and ``tim_busy`` is low by the fourth ``pix_sclk`` rising edge. The first ring packet, whose start bit is
+sampled at the fourth ``ring_clk`` rising edge after ``rst_n`` rises or later, is answered normally. The tables hold
+undefined data and must be loaded.
 
 9.2 Ring Core Reset
 -------------------

@@ -101,7 +101,10 @@ corners. The budgets are given with the ports in the Staurolite-ROC Interface, S
 
 Clock gating has two levels, and at least 90% of all flip-flops are behind a gate. Level-1 gates (``u_gate_<unit>``)
 sit in ``roc_clocks``, one for each of the lanes read side, the correction pipe, the tables, the frame buffer, the
-packer core side, the registers and MBIST. The ``div2_clk`` and ``div4_clk`` gates count as level 1. A unit raises
+packer core side, the registers and MBIST. The ``div2_clk`` and ``div4_clk`` gates count as level 1, and so does
+``u_gate_lanes_div4``, which passes the ``div4_clk`` edges to the lane receivers' pin, shift and staging registers
+only while the frame path asks for its clock, for three ``div4_clk`` edges after that (which take a frame's last pixel
+into staging), and while a lane overflow clear is pending. Both gates give the same ``div4_clk``. A unit raises
 its enable while it has work, and every enable is 0 when the chip is idle (no marker and no ring access). Level-2
 gates sit in the units, one for each group of registers with a common enable, for example each staging entry of a
 lane, a pipe stage group keyed by its valid bit, and the table read registers keyed by the read enable. The flip-flops
@@ -154,8 +157,9 @@ Initialize request                 the frame path: lane receivers and staging, b
 ------------------
 
 ``rst_n`` is asserted asynchronously at every register and released through one ``roc_reset_sync`` for each domain:
-the divider domain and the core domain on ``core_clk``, and the ring node on its clock. Each synchronizer releases
-two edges of its own clock after ``rst_n`` rises. The macros' select registers are cleared at an arbitrary time
+the divider domain and the core domain on ``core_clk``, and the ring node on its clock. Each synchronizer has three
+stages and releases three edges of its own clock after ``rst_n`` rises. Its first stage feeds only the second; the
+second stage closes the clock gates that are held open in reset, one cycle before the release. The macros' select registers are cleared at an arbitrary time
 against ``A_CLK``, so the table contents are not defined after ``rst_n`` and both tables must be loaded again.
 
 The minimum low time of 200 ns covers every clock the reset must act on. The clear itself needs no clock edge, so
@@ -163,7 +167,7 @@ every pipeline register is cleared at once, but each clock gate holds its enable
 must contain a low phase of every clock. Any pulse of two ``ring_clk`` periods contains at least one whole period of
 the slowest clock, and more than twenty ``core_clk`` periods. Both halves of the ring handshake are cleared at the
 same time, so no handshake is left half done. The host keeps ``ring_din`` low while ``rst_n`` is low and for the first
-two ``ring_clk`` cycles after it rises, which is the time the ring node's reset synchronizer takes to release.
+three ``ring_clk`` cycles after it rises, which is the time the ring node's reset synchronizer takes to release.
 
 4.3 Ring Core Reset
 -------------------
@@ -177,14 +181,14 @@ handshake that carried it. A quiesce sequencer in ``roc_clocks``, reset by ``rst
 2. Two ``core_clk`` cycles later it asserts the core reset request, which joins ``rst_n`` at the asynchronous input
    of the core reset synchronizer. The asynchronous clear therefore never changes an input of a selected macro, and
    the gain and dead-time tables survive.
-3. When the bit is written 0, the request drops, the core reset synchronizer releases two cycles later, and
+3. When the bit is written 0, the request drops, the core reset synchronizer releases three cycles later, and
    ``macro_hold`` drops one cycle after the release.
 
 ``core_in_reset`` is high from the request until one cycle after the release, and is synchronized back to the ring
 clock. The ring node answers every access to a core register with the ERROR status while its own ``CORE_RESET`` bit
 or the synchronized ``core_in_reset`` is high.
 
-The bit must be set for at least three ``ring_clk`` cycles. The core side needs about six ``core_clk`` cycles (62 ns)
+The bit must be set for at least three ``ring_clk`` cycles. The core side needs about seven ``core_clk`` cycles (68 ns)
 to pass the bit through its synchronizer and the two-cycle macro hold, and ``core_in_reset`` then needs two
 ``ring_clk`` cycles to reach the ring node through its synchronizer, so that the node's error answer has no gap when
 the bit is cleared. Inside the core the clear is asynchronous and reaches every pipeline register at once, and the

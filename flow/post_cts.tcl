@@ -30,7 +30,7 @@ estimate_parasitics -placement
 # its whole trunk (removal checks), which then misses recovery and setup.
 # Its output stage is clocked later instead.
 set reset_delay_cells $::env(ROC_RESET_CLOCK_DELAY)
-set reset_clock_pin [get_pins u_core/u_clocks/u_core_reset_sync/sync_stage2*/CLK]
+set reset_clock_pin [get_pins u_core/u_clocks/u_core_reset_sync/sync_stage3*/CLK]
 for {set index 0} {$index < $reset_delay_cells} {incr index} {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $reset_clock_pin \
     -buffer_name reset_skew_$index -net_name reset_skew_$index
@@ -122,6 +122,35 @@ foreach pad $delayed_inputs {
   incr chain_index
 }
 utl::info FLW 931 "[llength $delayed_inputs] input pads get $input_delay_cells delay cells each."
+
+# test_mode is a constant in the flow's constraints, so the resizer leaves
+# its net alone, and the pad then drives the selects of the clock mux, the
+# reset synchronizers and the scan output muxes over several millimetres
+# (3.8 ns slew at the slow corner). A strong buffer at the pad takes the
+# net, and one buffer at each group of loads.
+set test_mode_net [get_nets -of_objects [get_pins u_pad_test_mode/p2c]]
+set test_mode_loads [get_pins -of_objects $test_mode_net -filter "direction == input"]
+set clock_unit_loads {}
+set scan_mux_loads {}
+foreach pin $test_mode_loads {
+  if {[string match scan_out_mux_* [get_full_name $pin]]} {
+    lappend scan_mux_loads $pin
+  } else {
+    lappend clock_unit_loads $pin
+  }
+}
+if {[llength $clock_unit_loads]} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_unit_loads \
+    -buffer_name test_mode_clocks -net_name test_mode_clocks
+}
+foreach pin $scan_mux_loads {
+  set mux [get_name [get_cells -of_objects $pin]]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    -buffer_name ${mux}_select -net_name ${mux}_select
+}
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins -of_objects $test_mode_net -filter "direction == input"] \
+  -buffer_name test_mode_drive -net_name test_mode_drive
+utl::info FLW 932 "test_mode buffered: [llength $clock_unit_loads] clock unit loads, [llength $scan_mux_loads] scan muxes."
 
 estimate_parasitics -placement
 

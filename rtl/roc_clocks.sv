@@ -12,6 +12,7 @@ module roc_clocks (
     input  logic ring_core_reset,
 
     input  logic lanes_clock_request,
+    input  logic lanes_clear_request,
     input  logic corr_clock_request,
     input  logic tables_clock_request,
     input  logic frame_buf_clock_request,
@@ -22,6 +23,7 @@ module roc_clocks (
     output logic macro_clk,
     output logic div2_clk,
     output logic div4_clk,
+    output logic lanes_div4_clk,
     output logic div4_tick,
     output logic pix_sclk,
     output logic lnk_clk,
@@ -85,10 +87,10 @@ module roc_clocks (
 
     // Every gate is open while its domain is in reset, so the registers
     // behind it are also cleared by clock edges, as a two-state simulation
-    // needs. The open term is the first synchronizer stage, which closes the
-    // gates one cycle before the release edge. That stage can be metastable
-    // just after the reset input rises, but the second stage still holds
-    // every register in reset then.
+    // needs. The open term is the second synchronizer stage, which closes
+    // the gates one cycle before the release edge. The first stage, which
+    // can be metastable just after the reset input rises, feeds only the
+    // second.
     assign divider_reset_open = ~divider_rst_n_next;
     assign core_reset_open    = ~core_rst_n_next;
     assign ring_reset_open    = ~ring_rst_n_next;
@@ -158,12 +160,40 @@ module roc_clocks (
     // ------------------------------------------------------------------------
 
     logic lanes_enable_q;
+    logic lanes_div4_enable_q;
+    logic [1:0] lanes_tail_q;
     logic corr_enable_q;
     logic tables_enable_q;
     logic frame_buf_enable_q;
     logic packer_enable_q;
     logic regs_enable_q;
     logic mbist_enable_q;
+
+    // The lane receivers' div4_clk branch runs while the frame path asks
+    // for its clock and for three div4_clk edges after that, which take
+    // the last pixel of a frame from the pin register into the staging
+    // FIFO. A lane overflow clear opens it at once, for the edge that
+    // takes the clear.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            lanes_tail_q        <= 2'd0;
+            lanes_div4_enable_q <= 1'b0;
+        end else begin
+            if (lanes_clock_request) begin
+                lanes_tail_q <= 2'd3;
+            end else if (div4_enable_q && (lanes_tail_q != 2'd0)) begin
+                lanes_tail_q <= lanes_tail_q - 2'd1;
+            end
+            lanes_div4_enable_q <= lanes_clock_request | (lanes_tail_q != 2'd0);
+        end
+    end
+
+    roc_clock_gate u_gate_lanes_div4 (
+        .clk         (core_clk),
+        .enable      ((div4_enable_q & (lanes_div4_enable_q | lanes_clear_request)) | core_reset_open),
+        .test_enable (test_scan_en),
+        .gated_clk   (lanes_div4_clk)
+    );
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -261,11 +291,11 @@ module roc_clocks (
     // Macros are deselected two cycles before the asynchronous clear and
     // stay deselected until one cycle after its release, so the clear never
     // changes a macro input while the macro is selected. The release wait
-    // counts the two stages of u_core_reset_sync.
+    // counts the three stages of u_core_reset_sync.
     always_ff @(posedge core_clk or negedge divider_rst_n) begin
         if (!divider_rst_n) begin
             sequencer_state_q    <= SEQ_RELEASE;
-            sequencer_count_q    <= 2'd2;
+            sequencer_count_q    <= 2'd3;
             macro_hold_q         <= 1'b1;
             core_reset_request_q <= 1'b0;
             core_in_reset_q      <= 1'b1;
@@ -295,7 +325,7 @@ module roc_clocks (
                 end
                 default: begin
                     sequencer_count_q <= sequencer_count_q + 2'd1;
-                    if (sequencer_count_q == 2'd2) begin
+                    if (sequencer_count_q == 2'd3) begin
                         sequencer_state_q <= SEQ_IDLE;
                         macro_hold_q      <= 1'b0;
                         core_in_reset_q   <= 1'b0;

@@ -32,6 +32,8 @@ module roc_core #(
     logic macro_clk;
     logic div2_clk;
     logic div4_clk;
+    logic lanes_div4_clk;
+    logic [1:0] error_clear;
     logic div4_tick;
     logic ring_node_clk;
     logic lanes_clk;
@@ -62,6 +64,7 @@ module roc_core #(
         .test_scan_en            (test_scan_en),
         .ring_core_reset         (ring_core_reset),
         .lanes_clock_request     (frame_path_request),
+        .lanes_clear_request     (error_clear[0]),
         .corr_clock_request      (frame_path_request),
         .tables_clock_request    (tables_request),
         .frame_buf_clock_request (frame_path_request),
@@ -71,6 +74,7 @@ module roc_core #(
         .macro_clk               (macro_clk),
         .div2_clk                (div2_clk),
         .div4_clk                (div4_clk),
+        .lanes_div4_clk          (lanes_div4_clk),
         .div4_tick               (div4_tick),
         .pix_sclk                (pix_sclk),
         .lnk_clk                 (lnk_clk),
@@ -106,7 +110,6 @@ module roc_core #(
     logic        marker_lost;
     logic [31:0] overflow_lanes;
     logic [31:0] lane_overflow;
-    logic [1:0]  error_clear;
     logic [1:0]  swap_delay;
 
     roc_timing u_timing (
@@ -153,7 +156,7 @@ module roc_core #(
         roc_lane_rx #(
             .STAGE_DEPTH (STAGE_DEPTH)
         ) u_lane_rx (
-            .div4_clk       (div4_clk),
+            .div4_clk       (lanes_div4_clk),
             .clk            (lanes_clk),
             .rst_n          (core_rst_n),
             .frame_clear    (frame_clear),
