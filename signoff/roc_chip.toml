@@ -126,6 +126,19 @@ stage  = "layout"
 reason = "scan chains and the scan output muxes are added by the flow after placement"
 
 # ----------------------------------------------------------------------------
+# Clock gating and macro select bench
+# ----------------------------------------------------------------------------
+
+# The mutant check simulates a flat netlist, in which only cell and macro
+# instances keep their names, so this bench binds its probes to the clock
+# gate cells and the macros and reads no other internal signal.
+[[extra_bench]]
+top       = "roc_power_tb"
+files     = ["tb/roc_power_probes.sv", "tb/roc_power_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=idle +seed=1", "+test=frame +seed=2"]
+
+# ----------------------------------------------------------------------------
 # Power workload
 # ----------------------------------------------------------------------------
 
