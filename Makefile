@@ -54,6 +54,30 @@ place:
 
 cts: place
 	$(ORFS) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts_hold.done
+
+# Hold repair on the tree's database, in sessions of its own (flow/hold.tcl):
+# functional hold with the fast corner alone, then shift-mode hold at both
+# corners. The database is rewritten in place; the flow's own copy is kept
+# beside it.
+HOLD_ENV := ROC_HOME=$(CURDIR) ROC_FUNC_SDC=$(CURDIR)/constraints/roc_chip_func.sdc \
+            PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+            SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib NUM_CORES=$(NUM_CORES) \
+            HOLD_SLACK_MARGIN=0.05 \
+            DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
+
+$(RESULTS)/4_cts_hold.done: $(RESULTS)/4_cts.odb flow/hold.tcl
+	cp $(RESULTS)/4_cts.odb $(RESULTS)/4_cts_flow.odb
+	env $(HOLD_ENV) HOLD_CORNERS=fast HOLD_SDC=$(CURDIR)/constraints/roc_chip_flow.sdc \
+	  HOLD_IN=$(RESULTS)/4_cts_flow.odb HOLD_OUT=$(RESULTS)/4_cts_func_hold.odb \
+	  openroad -no_init -exit flow/hold.tcl > $(LOGS)/4_2_func_hold.log 2>&1 || \
+	  { tail -5 $(LOGS)/4_2_func_hold.log; exit 1; }
+	env $(HOLD_ENV) HOLD_CORNERS="slow fast" HOLD_SDC=$(CURDIR)/constraints/roc_chip_scan_shift.sdc \
+	  HOLD_IN=$(RESULTS)/4_cts_func_hold.odb HOLD_OUT=$(RESULTS)/4_cts.odb \
+	  openroad -no_init -exit flow/hold.tcl > $(LOGS)/4_3_scan_hold.log 2>&1 || \
+	  { cp $(RESULTS)/4_cts_flow.odb $(RESULTS)/4_cts.odb; tail -5 $(LOGS)/4_3_scan_hold.log; exit 1; }
+	grep -E '^worst slack' $(LOGS)/4_2_func_hold.log $(LOGS)/4_3_scan_hold.log
+	touch $@
 
 route: cts
 	$(ORFS) route

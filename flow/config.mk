@@ -120,12 +120,23 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Setup repair follows repair_design, ahead of detailed placement.
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
-# Hold is repaired against both corners after the clock tree. Slew and
-# capacitance are repaired with a 20% margin, since extraction gives more
-# load than the estimates (run F2: 107 capacitance misses).
-export HOLD_SLACK_MARGIN = 0.03
+# With both corners loaded, the divided clocks take the slow corner's
+# latency at the fast corner too, and the flow's hold repair filled paths
+# that hold by 2.5 ns at the fast corner alone with delay cells, which then
+# missed setup by 2.6 ns (run F6). The flow's own hold repair is therefore
+# held off with a negative margin, and hold is repaired after the tree one
+# corner at a time (flow/hold.tcl, 0.05 ns margin). Slew and capacitance
+# are repaired with a 20% margin, since extraction gives more load than the
+# estimates (run F2: 107 capacitance misses).
+export HOLD_SLACK_MARGIN = -3.0
 export SLEW_MARGIN       = 20
 export CAP_MARGIN        = 20
+
+# Setup is repaired to 0.8 ns of slack. In run F4 the worst paths met
+# within 20 ps at global route, but single-drive gates on wires of 0.2 to
+# 0.35 pF took them to -1.7 ns once routed and extracted.
+export SETUP_SLACK_MARGIN = 0.8
+export ROC_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -146,13 +157,18 @@ export CTS_CLUSTER_DIAMETER = 50
 # no longer set at this stage.
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 
-# Delay cells on the core reset synchronizer's clock, on every output pad
-# input timed against a forwarded clock and behind every data input pad
-# (flow/post_cts.tcl)
-export ROC_RESET_CLOCK_DELAY ?= 3
-export ROC_PORT_CLOCK_DELAY  ?= 4
-export ROC_OUTPUT_DELAY      ?= 9
-export ROC_INPUT_DELAY       ?= 8
+# Delay cells on the clocks of the unit enable registers and of the core
+# reset synchronizer, on every output pad input timed against a forwarded
+# clock and behind every data input pad (flow/post_cts.tcl)
+export ROC_ENABLE_CLOCK_DELAY ?= 3
+export ROC_RESET_CLOCK_DELAY  ?= 3
+export ROC_PORT_CLOCK_DELAY   ?= 4
+export ROC_OUTPUT_DELAY       ?= 9
+export ROC_INPUT_DELAY        ?= 8
+
+# Register clock pins with a slow-corner slew over this limit (ns, with
+# placement parasitics) get a buffer of their own after the tree.
+export ROC_CLOCK_PIN_SLEW     ?= 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
@@ -167,6 +183,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 # Slew, capacitance and timing are repaired again with global-route
 # parasitics. Without it (run F1), weak gates were left on long wires.
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Gate cloning copied a level-2 clock gate (run F6), whose clone then had
+# no place in the extracted parasitics. Gates are not cloned.
+export SKIP_GATE_CLONING = 1
 
 # Antenna repair after global route, and after detailed route if any remain
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

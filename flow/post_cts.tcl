@@ -11,18 +11,22 @@ set ::clock_tree_built 1
 source $::env(ROC_SDC)
 
 # The unit enable registers in roc_clocks sit on the ungated root branch,
-# about 2.5 ns ahead of the gated registers whose state they sample. Each
-# clock pin gets a delay cell (about 0.65 ns at the slow corner) and a
-# buffer for its slew. Their own paths, into the level 1 gates, keep over
-# 6 ns of setup slack.
+# 2.5 to 3.2 ns ahead of the gated registers whose state they sample
+# (run F5). Each clock pin gets a chain of delay cells (about 0.65 ns each
+# at the slow corner) and a buffer for its slew. Their own paths, into the
+# level 1 gates next to them, keep over 6 ns of setup slack.
+set enable_delay_cells $::env(ROC_ENABLE_CLOCK_DELAY)
 set skew_index 0
-foreach clock_pin [get_pins {u_core/u_clocks/*_enable_q*/CLK}] {
-  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clock_pin \
-    -buffer_name enable_skew_$skew_index -net_name enable_skew_$skew_index
+foreach clock_pin [get_pins {u_core/u_clocks/*_enable_q*/CLK u_core/u_clocks/lanes_tail_q*/CLK}] {
+  for {set index 0} {$index < $enable_delay_cells} {incr index} {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $clock_pin \
+      -buffer_name enable_skew_${skew_index}_$index -net_name enable_skew_${skew_index}_$index
+  }
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
     -buffer_name enable_skew_drive_$skew_index -net_name enable_skew_drive_$skew_index
   incr skew_index
 }
+utl::info FLW 933 "$skew_index enable registers get $enable_delay_cells clock delay cells each."
 estimate_parasitics -placement
 
 # The core reset synchronizer sits on the root branch, well ahead of the
@@ -152,12 +156,55 @@ insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins -of_objects $test_
   -buffer_name test_mode_drive -net_name test_mode_drive
 utl::info FLW 932 "test_mode buffered: [llength $clock_unit_loads] clock unit loads, [llength $scan_mux_loads] scan muxes."
 
+# Some registers hang on long trunk wires of the gated trees (the MBIST
+# collars and the lane pin registers), with clock slews of up to 624 ps at
+# the typical corner in run F4, where sign-off allows 150 ps. Each clock
+# pin whose slow-corner slew is over the limit gets a buffer of its own.
+estimate_parasitics -placement
+set local_limit $::env(ROC_CLOCK_PIN_SLEW)
+set local_index 0
+foreach clock_pin [all_registers -clock_pins] {
+  if {![string match sg13g2_* [get_property [get_cells -of_objects $clock_pin] ref_name]]} {
+    continue
+  }
+  if {[get_property $clock_pin slew_max] > $local_limit} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin \
+      -buffer_name clock_local_$local_index -net_name clock_local_$local_index
+    incr local_index
+  }
+}
+utl::info FLW 934 "$local_index register clock pins over $local_limit ns get a local buffer."
+
+# The tree builder gives the root buffer of some gated trees 16 branches
+# (run F6), over Liberty's fanout limit of 8. Their loads are split by
+# position into groups of eight, each behind a buffer of its own.
+set split_index 0
+foreach cell [get_cells clkbuf_*] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set placed {}
+  foreach pin $loads {
+    set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+    lappend placed [list $pin {*}$location]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  for {set first 0} {$first < [llength $placed]} {incr first 8} {
+    set group [lmap entry [lrange $placed $first [expr {$first + 7}]] {lindex $entry 0}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $group \
+      -buffer_name clock_split_$split_index -net_name clock_split_$split_index
+    incr split_index
+  }
+}
+utl::info FLW 935 "Clock nets over a fanout of 8 split behind $split_index buffers."
+
 estimate_parasitics -placement
 
-# Setup, then hold at both corners. Hold cells can land in front of large
-# loads, so slew and capacitance are repaired again after them.
+# Setup, then slew and capacitance again for the resized and new cells.
+# Hold is repaired after this step, one corner at a time (flow/hold.tcl).
 repair_timing_helper -setup
-repair_timing_helper -hold
 repair_design_helper
 report_worst_slack -max
 report_worst_slack -min
