@@ -617,6 +617,12 @@ Idle standard-cell power                    at most 15% of full load          pr
 Partial-load standard-cell power            at most 60% of full load          project script, testbench run
                                                                               partial
 Flip-flops behind clock gates               at least 90%, two levels          project script
+No macro selected and every unit gate       in idle, and macros only on       gate and macro bench
+closed in idle                              their access cycles               (``roc_power_tb``)
 Cells                                       about 32,000, by ``STAGE_DEPTH``  synthesis cell count
 Utilization                                 53% at RTL freeze                 CI floorplan check
 ==========================================  ================================  ====================================
+
+The gate and macro bench watches the clock gate cells and the SRAM pins from inside the chip, through probes bound to
+those cells, so it also runs on the flat netlist that the mutant check simulates. Sign-off counts it for coverage and
+mutants only, and a release counts the main testbench alone.

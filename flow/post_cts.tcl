@@ -205,6 +205,49 @@ estimate_parasitics -placement
 # Setup, then slew and capacitance again for the resized and new cells.
 # Hold is repaired after this step, one corner at a time (flow/hold.tcl).
 repair_timing_helper -setup
+
+# The setup repair can string dozens of rebuffer cells on a side path (a
+# chain of 57 in run F8, which cost the path 0.8 ns). Chains of four or
+# more are taken out again.
+set next [dict create]
+set has_prev [dict create]
+set cell_of [dict create]
+foreach cell [get_cells -hierarchical *rebuffer*] {
+  set name [get_full_name $cell]
+  dict set cell_of $name $cell
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load_cell [get_cells -of_objects $loads]
+  if {[string match *rebuffer* [get_full_name $load_cell]]} {
+    dict set next $name [get_full_name $load_cell]
+    dict set has_prev [get_full_name $load_cell] 1
+  }
+}
+set chain_cells {}
+set chain_count 0
+foreach head [dict keys $next] {
+  if {[dict exists $has_prev $head]} {
+    continue
+  }
+  set chain [list $head]
+  set cell $head
+  while {[dict exists $next $cell]} {
+    set cell [dict get $next $cell]
+    lappend chain $cell
+  }
+  if {[llength $chain] >= 4} {
+    lappend chain_cells {*}$chain
+    incr chain_count
+  }
+}
+if {[llength $chain_cells]} {
+  remove_buffers {*}[lmap name $chain_cells {dict get $cell_of $name}]
+}
+utl::info FLW 936 "Removed $chain_count rebuffer chains of four or more, [llength $chain_cells] cells."
+
 repair_design_helper
 report_worst_slack -max
 report_worst_slack -min
