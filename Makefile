@@ -257,13 +257,14 @@ tm2-spacing-check:
 # ----------------------------------------------------------------------------
 
 # Every result is rebuilt from the checkout: the own checks run first, and
-# each miss must stand in signoff/pending; then every check of signoff.
+# each miss must stand in signoff/pending; then every check of signoff,
+# which records the run's main figures in runs/signoff.csv.
 OWN_CHECKS := four_state=four-state-netlist-check scan_flush=scan-flush-check power=power-check \
               tm2_spacing=tm2-spacing-check sram_clock=sram-clock-check signal_layers=signal-layers-check
 
 signoff: final chip-gds
 	scripts/own_checks.sh $(OWN_CHECKS); own=$$?; \
-	  $(SIGNOFF) run $(CONFIG); status=$$?; \
+	  $(SIGNOFF) run $(CONFIG) --record; status=$$?; \
 	  test $$own -eq 0 && test $$status -eq 0
 
 clean:

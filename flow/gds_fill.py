@@ -135,8 +135,10 @@ die_box = def_box(die.groups())
 if not die_box.contains(seal_cell.bbox().p1) or not die_box.contains(seal_cell.bbox().p2):
     stop(f"the seal ring {seal_cell.dbbox()} is not inside the die {die_box.to_dtype(dbu)}")
 
-# No fill goes into a hard placement blockage, such as the monitor
-# keep-out, and no metal fill into a routing blockage of its layer.
+# No metal fill goes into a hard placement blockage, such as the monitor
+# keep-out, or into a routing blockage of its layer. Activ and GatPoly fill
+# does go into the keep-out: without it the 800 um windows over the keep-out
+# held 22.6% Activ, under the kit's local minimum of 25% (AFil.g2, run F4).
 placement_blockages = pya.Region()
 layer_blockages = {}
 section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", def_text, re.M | re.S)
@@ -151,6 +153,7 @@ for statement in (section[1].split(";") if section else []):
     elif words[1] == "PLACEMENT" and "SOFT" not in words and "PARTIAL" not in words:
         placement_blockages.insert(boxes)
 del def_text
+front_end_area = fill_area.dup()
 fill_area -= placement_blockages
 
 # ----------------------------------------------------------------------------
@@ -209,7 +212,7 @@ def fill(region, name, shapes, size, gap):
 # ----------------------------------------------------------------------------
 
 layer_started = time.time()
-front_end = fill_area - cell_outlines.sized(um(CELL_MARGIN_UM))
+front_end = front_end_area - cell_outlines.sized(um(CELL_MARGIN_UM))
 for index in front_end_indexes:
     front_end -= pya.Region(top.shapes(index)).sized(um(CELL_MARGIN_UM))
 fill(front_end, "Activ_GatPoly", FRONT_END_SHAPES, FRONT_END_UNIT, 0.0)
