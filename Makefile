@@ -60,10 +60,13 @@ cts: place
 # functional hold with the fast corner alone, then shift-mode hold at both
 # corners. The database is rewritten in place; the flow's own copy is kept
 # beside it.
+# The margin covers what routing takes back: with 0.05 ns, run F8 missed
+# hold by up to 0.19 ns after routing.
+ROC_HOLD_MARGIN ?= 0.25
 HOLD_ENV := ROC_HOME=$(CURDIR) ROC_FUNC_SDC=$(CURDIR)/constraints/roc_chip_func.sdc \
             PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib NUM_CORES=$(NUM_CORES) \
-            HOLD_SLACK_MARGIN=0.05 \
+            HOLD_SLACK_MARGIN=$(ROC_HOLD_MARGIN) \
             DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2"
 
 $(RESULTS)/4_cts_hold.done: $(RESULTS)/4_cts.odb flow/hold.tcl

@@ -125,7 +125,7 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 # that hold by 2.5 ns at the fast corner alone with delay cells, which then
 # missed setup by 2.6 ns (run F6). The flow's own hold repair is therefore
 # held off with a negative margin, and hold is repaired after the tree one
-# corner at a time (flow/hold.tcl, 0.05 ns margin). Slew and capacitance
+# corner at a time (flow/hold.tcl, margin in the Makefile). Slew and capacitance
 # are repaired with a 20% margin, since extraction gives more load than the
 # estimates (run F2: 107 capacitance misses).
 export HOLD_SLACK_MARGIN = -3.0

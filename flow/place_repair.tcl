@@ -7,7 +7,7 @@
 # here sizes and rebuffers them before detailed placement. Hold waits for
 # the clock tree.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(ROC_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ROC_SETUP_MARGIN) -repair_tns 100 -skip_gate_cloning
 report_worst_slack -max
 
 # Buffers from repair_design and repair_timing come without supply

@@ -175,6 +175,29 @@ foreach clock_pin [all_registers -clock_pins] {
 }
 utl::info FLW 934 "$local_index register clock pins over $local_limit ns get a local buffer."
 
+# The same for the SRAM clock pins: the dead-time macro's A_BIST_CLK had
+# 0.79 ns of slew at the fast corner in run F10 (limit 0.38 ns), and its
+# BIST address pins then missed hold. One buffer serves the clock pins of
+# one macro on one net; it adds about 0.15 ns to a lead of 1.2 ns or more.
+set macro_groups [dict create]
+foreach clock_pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $clock_pin]
+  if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    continue
+  }
+  if {[get_property $clock_pin slew_max] > $local_limit} {
+    set key [list [get_full_name $cell] [get_full_name [get_nets -of_objects $clock_pin]]]
+    dict lappend macro_groups $key $clock_pin
+  }
+}
+set macro_index 0
+foreach key [dict keys $macro_groups] {
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [dict get $macro_groups $key] \
+    -buffer_name macro_clock_local_$macro_index -net_name macro_clock_local_$macro_index
+  incr macro_index
+}
+utl::info FLW 938 "$macro_index SRAM clock nets over $local_limit ns get a local buffer."
+
 # The tree builder gives the root buffer of some gated trees 16 branches
 # (run F6), over Liberty's fanout limit of 8. Their loads are split by
 # position into groups of eight, each behind a buffer of its own.
