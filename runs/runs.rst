@@ -4,7 +4,7 @@ Run Table
 
 Every flow run that decided something is listed below, in order. For runs P1 to T3, WNS and TNS are setup figures at
 the slow corner in ``func`` from the flow's report at the stage reached, with ideal clocks, and hold is the number of
-hold violations at ideal clocks. For runs F1 to F3 they come from ``signoff`` on the final database (extracted
+hold violations at ideal clocks. For runs F1 to F10 they come from ``signoff`` on the final database (extracted
 parasitics, one corner at a time), and hold is the number of hold endpoints that miss in any mode at the fast corner.
 Overflow is from a global route where one was run. Area is the utilization of cells, taps and macros over the core
 (2,721.6 um up to T3, 2,751.84 um from F1 on). The records give the cause and the fix of each step.
@@ -31,10 +31,26 @@ F2     delay chains on inputs, repair after hold and at    GDS         -2.61    
        global route
 F3     port-register clock delays, 50 um leaf clusters,    final db    -2.96     -49.94     82     0         0    -       first_full_pass.rst
        20% slew and capacitance margin
+F4     ``make signoff`` from a clean checkout at           sign-off    -2.57     -43.22     96     0         2    -       clean_signoff.rst
+       ``372441d``: pad-feed vias, denser metal fill
+F5     three-stage reset synchronizers, lanes' div4 gate,  global rt.  -2.24     -          -      -         -    53.5%   clean_signoff.rst
+       0.8 ns setup margin, ``test_mode`` buffered
+F6     enable-register clock delays, shift hold repair     final db    -3.41     -566.5     29     0         0    -       clean_signoff.rst
+F7     F6 with local clock buffers (stopped at the tree)   tree        -         -          -      -         -    -       clean_signoff.rst
+F8     hold one corner at a time, local clock buffers      final db    -1.71     -5.09      370    0         0    -       clean_signoff.rst
+F9     ``make signoff`` at ``eb24f25``                     global rt.  -         -          -      -         -    -       clean_signoff.rst
+F10    ``make signoff`` at ``4199206``: clock nets         sign-off    -1.08     -17.23     396    0         0    53.5%   clean_signoff.rst
+       without non-default rule, keep-out Activ fill
+F11    F10's placement, hold margin 0.25 ns                final db    -1.40     -22.64     30     0         0    -       clean_signoff.rst
+F12    F11 with a buffer on SRAM clock nets over the       final db    -0.87     -6.76      46     0         0    -       clean_signoff.rst
+       slew limit (the landed flow)
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
 that the figure was not measured in that run. The tree runs T1 and T2 give slack measured at the slow corner alone,
-and their hold misses are described in the record. The DRC column of F1 to F3 is the detailed router's own count
-at the end of routing; the kit's decks are reported in the record. F2's area is from the final database; F1's was
-not measured after placement (53.4%).
+and their hold misses are described in the record. The DRC column of F1 to F3 and F6 to F8 is the detailed router's
+own count at the end of routing; for F4 and F10 it is the number of markers that sign-off's decks counted. F5's
+and F10's areas are from the floorplan check on their placed databases (F10's from the CI run of the same commit).
+F5's figure is from its tree step (slow corner alone, placement parasitics), and F9 stopped in global routing
+(GRT-0183), which the next commit fixed. F2's area is from the final database; F1's was not measured after
+placement (53.4%).

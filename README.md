@@ -10,67 +10,73 @@ with a 92-site pad ring, 13 SRAM macros and about 32,000 standard cells.
 
 ![Routed layout](runs/roc_chip_route.png)
 
-The picture is the routed chip of run F2 (`runs/runs.rst`): pads and bond pads on all four sides, the six SRAM rows
+The picture is the routed chip of run F10 (`runs/runs.rst`): pads and bond pads on all four sides, the six SRAM rows
 in facing pairs with their 100 um pin channels, the dead-time SRAM west of them, the packer strip on the east side,
-and the empty keep-out square at the southwest core corner.
+and the keep-out square at the southwest core corner.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (`rtl/` as of commit `5fcd89d`). The full chip has been routed to
-GDS with seal ring and fill (run F2), and one `signoff` run of every check, in every mode, has been made on it
-(`runs/first_full_pass.rst`). Every check but the DRC decks finished; those were still running when the session
-stopped. Every miss that signoff judged stands in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL was frozen at commit `5fcd89d`; two changes followed for sign-off misses
+(three-stage reset synchronizers for the reset crossing, and a level-1 gate on the lanes' `div4_clk` for idle power,
+`runs/clean_signoff.rst`, Section 2). `make signoff` has run from a clean checkout twice to the end: run F4 at commit
+`372441d` and run F10 at commit `4199206`, each through synthesis, placement, tree, routing, the filled chip GDS, the
+project's own checks and one `signoff run` of every check in every mode at the slow, typical and fast corners. The
+figures below are F10's unless a row names another run. Every miss of F10 stands in `signoff/pending` with its
+figure.
 
-Closed: the specification and review documents, the reference model, the frozen RTL, the testbench (eleven runs,
-also passing on the synthesized and the final netlist), coverage, the constraints of all three modes, equivalence of
-the final netlist, scan (eight balanced chains of 990 flops, flushed through the final netlist), the floorplan at
-53% utilization, the SRAM clock lead and macro input hold, placement legality, antennas, the power grid and its
-static IR drop at full load, power of the partial load, TopMetal2 spacing and the four-state reset run on the final
-netlist, and LVS (run F2).
+Closed: the specification, review documents and reference model; the RTL; the testbench (15 runs, also passing on
+the synthesized and the final netlist) and the gate and macro bench; coverage; mutants; equivalence; the
+constraints of all three modes; the reset and handshake crossings; scan (eight chains of 990 and 991 flops, flushed
+through the final netlist); the floorplan at 53% utilization; placement legality, antennas, the power grid and its
+static IR drop; idle and partial-load power figures; the SRAM clock lead and macro input hold at the slow corner;
+TopMetal2 spacing; signal routing on Metal1 to Metal5; the four-state reset run on the final netlist; DRC with the
+kit's main and density rule sets on the filled GDS; and LVS.
 
-Open, each in `signoff/pending`: setup, recovery and hold misses at sign-off, slew and capacitance on long nets,
-leaf clock slew and the port skew of the forwarded-clock registers in scan shift, the reset synchronizer's first
-stage (it also feeds the clock gates), idle power (21.6% of full load) and the mutant bar. Sign-off's `top_layer`
-item counts the 72 port terminals on the bond pads (TopMetal2) as signal routing above Metal5; that row is marked as
-a tool limit, and `make signal-layers-check`, which finds no signal wire above Metal5, stands in for it.
+Open, each in `signoff/pending`: setup at the slow corner, hold in every mode, slew and capacitance on the
+frame-buffer read select and register outputs with long nets, slew on the dead-time macro's clock pins, port skew of
+the `div4_clk` and scan-shift port registers, two register clock pins over 150 ps, the SRAM input hold at the fast
+corner (own check), the power check's annotation of one cloned clock gate (own check), and sign-off's `top_layer`
+item. That item counts the 72 port terminals on the bond pads (TopMetal2) as signal routing above Metal5;
+its row is marked as a tool limit, and `make signal-layers-check`, which finds no signal wire above Metal5, stands in
+for it. The kit's extra DRC rule sets are left out (`[decks] extra_rules = false`), as at a release of a design of
+over 10,000 cells; signoff prints this on every run. The post-route ECO script (`flow/eco.tcl`) is not part of the
+build, since its detailed route has not converged.
 
-Open outside `signoff/pending`, since signoff had not judged them when the session stopped: the DRC markers (TopVia2
-at the east VDD pad feed, local fill density in the windows over the keep-out, and the bond pads' Pad.fR) and two
-unfinished extra rule sets. The post-route ECO script (`flow/eco.tcl`) repairs timing one corner at a time, but its
-detailed route has not converged, so it is not part of the build.
-
-Targets against measured results are listed below. The layout figures come from run F2, whose flow is that of commit
-`6304af6`; RTL and bench figures from the same commit.
+Commits after F10 add a hold margin of 0.25 ns, buffers on the SRAM clock pins whose slew is over the limit, and
+no gate cloning in placement; runs F11 and F12 judged them with `signoff run --only slack,clocks,electrical,crossings`
+on their final databases (`runs/clean_signoff.rst`, Section 4), and no `make signoff` has run on them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Frame period, sustained | at most 25,600 core cycles | 24,597 | bench run `throughput` |
-| Bench runs | all pass, under 40 s together | 11 of 11 pass, 21.7 s | `signoff --only bench` |
-| Bench on netlists | all pass | 22 of 22 (synthesized and final) | `signoff` gatesim, run F2 |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.5% branches | `signoff` coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 25 of 30 (83%, open), control 19 of 20 | `signoff` mutants |
-| Utilization (cells, taps and macros over the core) | 53% at RTL freeze | 53.4% placed, 55.8% routed (core 2,751.84 um, die 3,480 um) | run F2, floorplan check |
-| Setup, slow corner, `func` | slack at least 0 | -2.61 ns, 72 endpoints (open) | `signoff` slack, run F2 |
-| Recovery, slow corner, `func` | slack at least 0 | -1.14 ns, 10 endpoints (open) | `signoff` slack, run F2 |
-| Hold, `func`, fast corner | slack at least 0 | -0.03 ns, 5 endpoints (open) | `signoff` slack, run F2 |
-| Hold, `scan_shift`, slow corner | slack at least 0 | -1.42 ns, 35 endpoints (open) | `signoff` slack, run F2 |
-| SRAM clock lead at the slow corner | at least 0.9 ns | 1.01 to 1.48 ns; macro input hold +0.467 ns slow, +0.020 ns fast | `make sram-clock-check`, run F2 |
-| Idle standard-cell power | at most 15% of full load | 21.6% (3.33 of 15.40 mW, open) | `make power-check`, run F2 |
-| Partial-load standard-cell power | at most 60% of full load | 58.8% | `make power-check`, run F2 |
-| Flops behind clock gates | at least 90%, two levels | 99.3%, 9 level-1 and 480 level-2 gates | `make clock-gating-check` |
-| Scan chains | 8 chains, every flop | 8 x 990, every chain delivers | `make scan-flush-check`, run F2 |
-| No control output unknown after reset | none unknown | 0 of 401 samples on the final netlist | `make four-state-netlist-check`, run F2 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, run F2 |
-| Static IR drop at 1.25 times full load | at most 1.6% on each rail | passed | `signoff` ir, run F2 |
-| LVS | clean | clean | `signoff --only decks`, run F2 |
-| DRC | clean | open: Pad.fR at the bond pads, TV2.a/b at the east VDD feed, 10 local density windows at the keep-out; two extra rule sets unfinished | `signoff --only decks`, run F2 |
+| Bench runs | all pass, under 40 s together | 15 of 15 pass, with the gate and macro bench about 20 s of simulation | `signoff --only bench` |
+| Bench on netlists | all pass | 22 of 22 (synthesized and final) | `signoff` gatesim, F10 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.5% branches (the main bench alone gives the same) | `signoff` coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, control 20 of 20; the main bench alone 20 of 30 | `signoff` mutants |
+| Utilization (cells, taps and macros over the core) | 53% at RTL freeze | 53.5% placed (core 2,751.84 um, die 3,480 um, die area 12,110,400 um2) | floorplan check, CI run at `4199206` |
+| Setup, slow corner, `func` | slack at least 0 | -1.08 ns, 25 endpoints, TNS -17.2 ns (open) | `signoff` slack, F10 |
+| Recovery, slow corner, `func` | slack at least 0 | met | `signoff` slack, F10 |
+| Hold, `func` | slack at least 0 | -0.43 ns slow, 44 endpoints; -0.34 ns fast, 196 endpoints (open) | `signoff` slack, F10 |
+| Hold, `scan_shift` | slack at least 0 | -0.43 ns slow, 45 endpoints; -0.34 ns fast, 200 endpoints (open) | `signoff` slack, F10 |
+| Leaf clock slew at the typical corner | at most 150 ps | 169 ps, 2 of 7,926 pins (open) | `signoff` clocks, F10 |
+| Port skew | within 2% of the period or 300 ps | `div4_clk` 2.26 ns (6 of 46), scan shift 1.99 ns (30 of 76) (open) | `signoff` clocks, F10 |
+| SRAM clock lead at the slow corner | at least 0.9 ns | 1.23 to 1.76 ns; macro input hold +0.001 ns slow, -0.43 ns fast (open) | `make sram-clock-check`, F10 |
+| Idle standard-cell power | at most 15% of full load | 9.0% | `make power-check`, F10 (open: 25 parasitics of a cloned clock gate unannotated) |
+| Partial-load standard-cell power | at most 60% of full load | 52.6% | `make power-check`, F10 |
+| Flops behind clock gates | at least 90%, two levels | 99.3%, 10 level-1 and 480 level-2 gates | `make clock-gating-check` |
+| Scan chains | 8 chains, every flop | 8 chains of 990 and 991, every chain delivers | `make scan-flush-check`, F10 |
+| No control output unknown after reset | none unknown | none on the final netlist | `make four-state-netlist-check`, F10 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, F10 |
+| Static IR drop at 1.25 times full load | at most 1.6% on each rail | passed | `signoff` ir, F10 |
+| LVS | clean | clean, 25 of 25 items | `signoff` lvs, F10 |
+| DRC | clean | clean: the main and density rule sets (the extra sets are not run) | `signoff` drc, F10 |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `roc_chip` is the top |
-| `tb/` | self-checking testbench (`roc_tb`), eleven runs |
+| `tb/` | self-checking testbench (`roc_tb`, eleven runs) and the gate and macro bench (`roc_power_tb`, two runs) |
 | `model/` | Python reference model and its tests |
 | `doc/` | specification, interface, constraints and design review (reStructuredText) |
 | `constraints/` | SDC for the modes `func`, `scan_shift` and `mbist`, and the flow's own SDC |
@@ -98,7 +104,8 @@ check, the clock-gating check and the four-state reset simulation. Each of the l
 fail on a bad input from `tests/cases/`.
 
 `make signoff` rebuilds everything from the checkout to the final GDS with seal ring and fill (`make final chip-gds`,
-about 1.5 hours on eight threads), runs the project's own checks (`scripts/own_checks.sh`: four-state and scan flush
-on the final netlist, power, SRAM clock lead, TopMetal2 spacing, signal layers; each must pass or stand in `signoff/pending`) and
-then every check of `signoff`. `make handoff` writes the hand-off views (GDS, LEF, Liberty at three corners,
-netlist, SPEF and SDC) to `build/handoff`.
+about 45 minutes on ten threads), runs the project's own checks (`scripts/own_checks.sh`: four-state and scan flush
+on the final netlist, power, SRAM clock lead, TopMetal2 spacing, signal layers; each must pass or stand in
+`signoff/pending`) and then every check of `signoff`, which writes the run's main figures to `runs/signoff.csv`
+(`--record`; commit the file after a run). The whole target took 1 hour 45 minutes in run F4. `make handoff` writes
+the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF and SDC) to `build/handoff`.
