@@ -39,12 +39,16 @@ corner (own check), the power check's annotation of one cloned clock gate (own c
 item. That item counts the 72 port terminals on the bond pads (TopMetal2) as signal routing above Metal5;
 its row is marked as a tool limit, and `make signal-layers-check`, which finds no signal wire above Metal5, stands in
 for it. The kit's extra DRC rule sets are left out (`[decks] extra_rules = false`), as at a release of a design of
-over 10,000 cells; signoff prints this on every run. The post-route ECO script (`flow/eco.tcl`) is not part of the
+over 10,000 cells; signoff prints this on every run. The mutant bar is met only with the gate and macro bench: the
+main testbench alone catches 20 of 30, and a release counts the main testbench alone; the survivors it leaves change
+only clock enables, macro selects and clock phases inside the chip. The post-route ECO script (`flow/eco.tcl`) is not part of the
 build, since its detailed route has not converged.
 
 Commits after F10 add a hold margin of 0.25 ns, buffers on the SRAM clock pins whose slew is over the limit, and
 no gate cloning in placement; runs F11 and F12 judged them with `signoff run --only slack,clocks,electrical,crossings`
-on their final databases (`runs/clean_signoff.rst`, Section 4), and no `make signoff` has run on them.
+on their final databases (`runs/clean_signoff.rst`, Section 4), and no `make signoff` has run on them. On F12,
+setup is -0.87 ns (10 endpoints, TNS -6.76 ns), hold is met at the slow corner and misses by 0.16 ns at the fast
+corner (22 endpoints), and the port skew, slew and capacitance misses remain.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
