@@ -9,10 +9,16 @@
 # database is kept as 5_route_flow.odb, and 5_route.odb becomes the ECO's,
 # which the finish stage reads.
 
+# Setup repair sees new and resized nets through placement estimates. On
+# run F17's database it stopped at +0.10 ns in its own view; read again from
+# extraction the same netlist was at -0.03 ns, and after routing at
+# -0.06 ns, so the estimates were up to 0.17 ns optimistic on the long
+# nets of the frame buffer's collision check. The setup margin covers that.
+ROC_ECO_SETUP_MARGIN ?= 0.25
+
 # Delay cells change the nets that they join, whose estimates then differ
 # from extraction: on run F12's database, with a hold margin of 0.05 ns,
 # an endpoint that the repair left at +0.05 ns read -0.05 ns once routed.
-ROC_ECO_SETUP_MARGIN ?= 0.05
 ROC_ECO_HOLD_MARGIN  ?= 0.1
 ROC_ECO_SETUP_PASSES ?= 5
 
