@@ -9,12 +9,13 @@
 # database is kept as 5_route_flow.odb, and 5_route.odb becomes the ECO's,
 # which the finish stage reads.
 
-# Setup repair sees new and resized nets through placement estimates. On
-# run F17's database it stopped at +0.10 ns in its own view; read again from
-# extraction the same netlist was at -0.03 ns, and after routing at
-# -0.06 ns, so the estimates were up to 0.17 ns optimistic on the long
-# nets of the frame buffer's collision check. The setup margin covers that.
-ROC_ECO_SETUP_MARGIN ?= 0.25
+# Setup repair sees its own changes through placement estimates. On run
+# F17's database it stopped at +0.10 ns in its own view, and read from
+# extraction the result was at -0.03 ns. A margin of 0.25 ns ended at the
+# same place (run E3), so the weak drivers that the repair leaves on a
+# missing path are mended in a step of their own (ROC_ECO_DRIVER_SLEW).
+ROC_ECO_SETUP_MARGIN ?= 0.05
+ROC_ECO_DRIVER_SLEW  ?= 0.8
 
 # Delay cells change the nets that they join, whose estimates then differ
 # from extraction: on run F12's database, with a hold margin of 0.05 ns,
@@ -26,7 +27,8 @@ ECO_WORK := $(REPORTS)/eco
 ECO_ENV  := ROC_HOME=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib NUM_CORES=$(NUM_CORES) \
             ECO_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-            ECO_SETUP_PASSES=$(ROC_ECO_SETUP_PASSES) ECO_WORK=$(ECO_WORK) \
+            ECO_SETUP_PASSES=$(ROC_ECO_SETUP_PASSES) ECO_DRIVER_SLEW=$(ROC_ECO_DRIVER_SLEW) \
+            ECO_WORK=$(ECO_WORK) \
             FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 ECO_STEPS := 5_5_eco_setup 5_6_eco_hold 5_7_eco_scan_hold
 

@@ -266,6 +266,65 @@ if {$step eq "hold"} {
   repair_timing -setup -setup_margin $margin -repair_tns 100 \
     -max_passes $::env(ECO_SETUP_PASSES) -verbose
   refresh_parasitics
+
+  # Weak drivers on long nets
+  # repair_timing judges a rebuffering from placement estimates, which read
+  # these nets short, so on run F17's database it left a single-drive
+  # register and a nand4_1 with 1.3 and 1.6 ns of delay on the paths that
+  # still missed. A driver on such a path whose slew is over ECO_DRIVER_SLEW
+  # takes the next drive strength of its family, or where there is none, a
+  # buffer beside it for its whole net.
+  set slow_drivers {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[get_property $pin slew_max] > $::env(ECO_DRIVER_SLEW)} {
+        dict set slow_drivers [get_full_name $pin] 1
+      }
+    }
+  }
+
+  set dont_use [concat sg13g2_IOPad* $::env(ECO_DONT_USE)]
+  set driver_index 0
+  foreach name [dict keys $slow_drivers] {
+    set pin    [get_pins $name]
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set stronger {}
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+      foreach candidate {2 4 8 16} {
+        set lib_cell ${family}_$candidate
+        set usable [expr {$candidate > $strength && [llength [get_lib_cells -quiet */$lib_cell]] > 0}]
+        foreach pattern $dont_use {
+          if {[string match $pattern $lib_cell]} {
+            set usable 0
+          }
+        }
+        if {$usable} {
+          set stronger $lib_cell
+          break
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell [get_full_name $cell] $stronger
+      puts "ECO driver $name $master -> $stronger"
+    } else {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+        -buffer_name eco_drive_$driver_index -net_name eco_drive_$driver_index
+      puts "ECO driver $name $master buffered, [llength $loads] loads"
+      incr driver_index
+    }
+  }
+  record slow_drivers [dict size $slow_drivers]
+  refresh_parasitics
 }
 record setup_wns_repair_ns [format %.3f [worst_slack -max]]
 record hold_wns_repair_ns  [format %.3f [worst_slack -min]]
