@@ -237,6 +237,41 @@ From the next commit on, ``make final`` runs the ECO before the finish stage. No
 and antenna, DRC, LVS, IR, power and the own checks were not run on E2. The last setup miss is the same collision
 check path, 64 ps short.
 
+Run E3 gave the setup step a margin of 0.25 ns in place of 0.05 ns, on the same copy of F17's routed database (six
+threads). It repaired 75 endpoints in place of 57 and ended where E2 did: +0.30 ns in the resizer's own view, -0.029
+ns once the extraction was read again, and -0.084 ns after the ECO route. The resizer judges its own rebuffering from
+placement estimates, and in its log one iteration (a buffer removed and a cell resized) took the worst slack from
+-0.10 ns to +0.30 ns. No margin reaches the two slow stages that the path keeps through every round:
+
+.. code-block:: text
+
+     5    0.225    1.422    1.258    4.759 ^ u_core/u_corr/write_bank[1]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     1    0.105    1.879    1.627    8.976 v u_core/u_frame_buf/_2727_/Y (sg13g2_nand4_1)
+
+The register drives 225 fF to the frame buffer's write decode, and the ``nand4_1`` drives 340 um of wire to the
+``nor3`` at the packer's edge; together they take 2.9 ns of the 8.1 ns path. The launch clock also arrives 1.13 ns
+after the capture clock, since the correction unit's write registers sit behind two clock gates and the packer's
+behind one. After the resizer's round and a fresh read of the extraction, the setup step now takes every driver on a
+path that still misses with an output slew over 0.8 ns (``ROC_ECO_DRIVER_SLEW``), and gives it the next drive
+strength of its family, or, where there is none, a ``buf_8`` beside it that drives the whole net. In run E4 (E3's
+copy again, margin 0.05 ns) that upsized the register to ``sdfrbpq_2`` and buffered the ``nand4_1``:
+
+=========================================  ============================  ============================
+ECO setup step, flow's extraction, slow    E3 (margin 0.25 ns)           E4 (weak drivers mended)
+=========================================  ============================  ============================
+Setup before the step                      -0.767 ns, 15 endpoints       -0.767 ns, 15 endpoints
+Setup after repair, extraction read again  -0.029 ns                     +0.193 ns
+Setup after the ECO route                  -0.084 ns, 3 endpoints        +0.130 ns
+Cells added, nets rerouted                 39, 105                       42, 105
+Router and antenna violations              0 and 0                       0 and 0
+=========================================  ============================  ============================
+
+E4 then ran both hold steps and the finish stage, and ``signoff run --only slack,clocks,electrical`` met every item
+but the pending rows that it asked to remove. The worst setup item is now recovery of the timing unit's frame start
+(+0.130 ns slow); the worst register path is the frame buffer's SRAM read into its pair data (+0.338 ns). Hold is
++0.254 ns slow, +0.179 ns typical and +0.103 ns fast, no pin is over its slew or capacitance limit, and all 27 clock
+items pass. The pending rows of slack and electrical were removed for the next ``make signoff``.
+
 8. Closing Run F17
 ==================
 
