@@ -113,8 +113,8 @@ for panel, rail in enumerate(RAILS):
 
     millivolts, percent, name, x, y = worst[rail]
     cell.shapes(marks).insert(pya.DBox(x - 70 + shift, y - 70, x + 70 + shift, y + 70))
-    label(f"{rail}: worst {millivolts:.2f} mV ({percent:.3f}%)", die[0] + shift, die[3] + 120)
-    label(f"at ({x:.0f}, {y:.0f}) um, {name}", die[0] + shift, die[3] + 20)
+    label(f"{rail}: worst {millivolts:.2f} mV ({percent:.3f}%) at ({x:.0f}, {y:.0f}) um", die[0] + shift, die[3] + 120)
+    label(name, die[0] + shift, die[3] + 20)
 
 # Colour scale under both panels
 bar_width = 2 * width + GAP_UM
