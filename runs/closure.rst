@@ -253,7 +253,8 @@ The register drives 225 fF to the frame buffer's write decode, and the ``nand4_1
 after the capture clock, since the correction unit's write registers sit behind two clock gates and the packer's
 behind one. After the resizer's round and a fresh read of the extraction, the setup step now takes every driver on a
 path that still misses with an output slew over 0.8 ns (``ROC_ECO_DRIVER_SLEW``), and gives it the next drive
-strength of its family, or, where there is none, a ``buf_8`` beside it that drives the whole net. In run E4 (E3's
+strength of its family, or, where there is none, a ``buf_8`` beside it that drives the whole net. A ``make signoff``
+at ``224078b``, which carried the 0.25 ns margin, was stopped in its ECO stage once E3 had shown that it gained nothing. In run E4 (E3's
 copy again, margin 0.05 ns) that upsized the register to ``sdfrbpq_2`` and buffered the ``nand4_1``:
 
 =========================================  ============================  ============================
@@ -307,3 +308,53 @@ check then passed on F17's final netlist and still fails on the netlist with a b
 ``signoff/pending`` carries F17's figure. F17 used the testbench of ``6f01984``; the new testbench of ``61343f6`` was
 run with ``signoff --only lock,design,bench,coverage,mutants`` and with ``make power-check`` on F17's database, and
 both passed.
+
+9. Closing Run F19
+==================
+
+Run F19 is ``make signoff NUM_CORES=8`` from a clean checkout at ``71f041c`` with an empty HOME. Before its
+``signoff run`` began, the checkout was moved to ``828a1bd``, which changes only ``signoff/pending`` and the run
+records, so that the pending list held the one row that E4 left. The flow took 32 minutes to the routed database,
+the ECO stage 31 minutes and the filled chip GDS 8 more; the whole target took 2 hours 42 minutes, with other runs sharing
+the machine. With the thread count pinned, the flow reproduced F17's
+routed database byte for byte (the same MD5 sum of the router's database), and the ECO stage reproduced E4's figures
+exactly:
+
+.. code-block:: text
+
+   ECO driver u_core/u_corr/write_bank[1]$_DFF_P_/Q sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2
+   ECO driver u_core/u_frame_buf/_2727_/Y sg13g2_nand4_1 buffered, 1 loads
+   setup_wns_after_ns       0.130      (setup step: 42 cells added, 105 nets rerouted)
+   hold_wns_after_ns        0.103      (functional hold step: 21 cells added, 39 nets rerouted)
+   hold_wns_after_ns        0.103      (shift hold step: nothing to repair)
+
+Every own check passed: four-state and scan flush on the final netlist (eight chains of 991 flops), power
+(``runs/power.rst``), SRAM clock (lead 1.07 to 1.58 ns slow, 0.38 to 0.78 ns fast, macro input hold +0.51 ns slow
+and +0.11 ns fast), TopMetal2 spacing and signal layers. ``signoff`` ended in:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 1217 s
+   PASS  slack        57 of 57 items passed, 1242 s
+   PASS  clocks       27 of 27 items passed, 1289 s
+   PASS  mutants      2 of 2 items passed, 1382 s
+   OPEN  routing      5 of 6 items passed, 1416 s
+   PASS  ir           2 of 2 items passed, 1529 s
+   PASS  lvs          25 of 25 items passed, 2922 s
+   PASS  drc          3 of 3 items passed, 3847 s
+   SIGNOFF OPEN roc_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels,
+   faults, record
+
+The worst slack at each corner, over ``func``, ``scan_shift`` and ``mbist``:
+
+==========  ==============================================  ==========================================
+Corner      Setup                                           Hold
+==========  ==============================================  ==========================================
+slow        +0.130 ns (recovery), +0.338 ns register paths  +0.254 ns
+typical     +3.925 ns                                       +0.179 ns
+fast        +5.877 ns                                       +0.103 ns
+==========  ==============================================  ==========================================
+
+Slew, capacitance and fanout are met at every corner, and all 27 clock items pass. The one pending row is the
+``top_layer`` tool row, and the mutant check passes with both builds of the testbench (28 of 30, control 20 of 20).
+The release run on the same results is recorded in ``runs/release.rst``.

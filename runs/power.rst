@@ -56,8 +56,8 @@ Macro                                          Full load             Idle       
 ==========================================
 
 Sign-off's power check gives a much lower macro power than the project's check for the same routed design, window
-and corner. On run F17, the last run for which both were compared in full, sign-off gave 4.848 mW for all 13 macros
-and the project's check 18.59 mW, with the same duty and toggle rate on every macro pin in both. The kit's Liberty
+and corner: 4.848 mW for all 13 macros on run F19, against the 18.59 mW of Section 1. The cause was traced on run
+F17, whose figures were the same, with the same duty and toggle rate on every macro pin in both tools. The kit's Liberty
 puts almost the whole access energy on the rising edge of ``A_CLK``, under ``when`` conditions on ``A_MEN``,
 ``A_WEN`` and ``A_REN`` (110.92 pJ for a write and 91.83 pJ for a read of the 1024 x 64 macro at the typical corner).
 OpenSTA weighs such a condition by the product of the pin duties, as if the pins were independent. Here ``A_WEN`` and
@@ -90,5 +90,5 @@ VSS   4.694 mV (0.391%)       register clock buffer 4, (880, 1308)              
 ====  ======================  =================================================  ==========================
 
 The requirement is 2% of the supply at 1.25 times full load (1.6% at full load), so both rails are well inside it.
-The map of the drop is ``runs/roc_chip_ir_drop.png``. Sign-off's ``ir`` item on the same run is given in
-``runs/closure.rst``, Section 9.
+The map of the drop is ``runs/roc_chip_ir_drop.png``. Sign-off's ``ir`` item on the same run, at the full-load power
+with its own macro figure, gives 0.230% on VDD and 0.234% on VSS at the same two instances, and passes.

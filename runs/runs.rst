@@ -59,6 +59,8 @@ E1     post-route ECO on a copy of F12's routed database   final db    -0.43    
 E2     post-route ECO on a copy of F17's routed database   final db    -0.064    -0.16      0      -         0    -       closure.rst
 E3     E2 with a setup margin of 0.25 ns                   ECO route   -0.084    -0.22      -      -         0    -       closure.rst
 E4     E2 with weak drivers on missing paths mended        final db    +0.130    0          0      -         0    -       closure.rst
+F19    ``make signoff`` at ``71f041c`` / ``828a1bd``       sign-off    +0.130    0          0      0         0    -       closure.rst
+       (F17's flow with E4's ECO, clean checkout)
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means

@@ -10,49 +10,47 @@ with a 92-site pad ring, 13 SRAM macros and about 32,000 standard cells.
 
 ![Routed layout](runs/roc_chip_route.png)
 
-The picture is the routed chip of run F17 (`runs/runs.rst`): pads and bond pads on all four sides, the six SRAM rows
+The picture is the routed chip of run F19 (`runs/runs.rst`): pads and bond pads on all four sides, the six SRAM rows
 in facing pairs with their 100 um pin channels, the dead-time SRAM west of them, the packer strip on the east side,
 and the keep-out square at the southwest core corner.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `5fcd89d`; three changes followed, each for a
-sign-off miss: three-stage reset synchronizers, a level-1 gate on the lanes' `div4_clk`, and registered band busy
-flags (specification Section 3.3). The latest full `make signoff` is run F17, from a clean checkout with an empty
-HOME at commit `6f01984`, through synthesis, placement, tree, routing, the filled chip GDS, the project's own checks
-and one `signoff run` of every check in every mode at the slow, typical and fast corners (1 hour 55 minutes on
-eight threads). `signoff` ended in SIGNOFF OPEN: 25 checks passed, and the slack, electrical and routing items stand
-in `signoff/pending`. The target itself failed, because the own check `scan_flush` failed on a fault of its chain
-trace, which commit `6e25db7` fixed; the check then passed on F17's final netlist. Figures
-below are F17's unless a row names another run (`runs/closure.rst`, `runs/runs.rst`). Later commits change the
-testbench, the checks' scripts and the documents, and add the post-route ECO to `make final` (below), which
-changes the layout of the next run.
+Release 1.0 is declared here. It rests on run F19, the `make signoff` of commit `828a1bd`, and its
+`signoff run --release` on F19's results ended in RELEASE_VERDICT (`runs/release.rst`). The design is **not signed
+off**: two items stay open, listed below.
 
-Closed in F17: every clock check (port skew of every clock and of scan shift, leaf clock slew, SRAM clock slew);
-hold at the slow and typical corners; slew at every corner; recovery; crossings; equivalence; the bench on RTL and
-on both netlists; coverage; mutants; power (idle 10.1%, partial load 53.0% of full-load cell power, no macro
-selected in idle, selects and accesses agreeing on all 13 macros); static IR drop; the power grid; placement;
-antennas; LVS; the SRAM clock lead and macro input hold at both corners; TopMetal2 spacing; signal layers; the
-four-state reset run on the final netlist.
+The RTL was frozen at commit `5fcd89d`; three changes followed, each for a sign-off miss: three-stage reset
+synchronizers, a level-1 gate on the lanes' `div4_clk`, and registered band busy flags (specification Section 3.3).
+Run F19 is `make signoff NUM_CORES=8` from a clean checkout with an empty HOME: synthesis, placement, tree, routing,
+the post-route ECO, the filled chip GDS, the project's own checks and one `signoff run` of every check in every mode
+at the slow, typical and fast corners. The flow ran from commit `71f041c`; before its `signoff run` the checkout was
+moved to `828a1bd`, which changes only `signoff/pending` and the run records. `signoff` ended in
+SIGNOFF OPEN: 27 checks passed, DRC (3 of 3) and LVS (25 of 25) among them, and the one open item is the
+`top_layer` tool row. The target took 2 hours 42 minutes on eight threads, with other runs sharing the machine.
+Every project check passed. Figures below are F19's unless a row names another run (`runs/closure.rst`, Section 9;
+`runs/runs.rst`; `runs/power.rst`).
 
-Open, each in `signoff/pending` with its figure and cause:
+Closed in F19: setup and hold in every mode at every corner; slew, capacitance and fanout; every clock check (port
+skew of every clock and of scan shift, leaf clock slew, SRAM clock slew); recovery and removal; crossings;
+equivalence; the bench on RTL and on both netlists; coverage; mutants with both builds of the testbench; power
+(idle 10.1%, partial load 53.0% of full-load cell power, no macro selected in idle, selects and accesses agreeing on
+all 13 macros); static IR drop; the power grid; placement; antennas; DRC; LVS; the SRAM clock lead and macro input
+hold at both corners; TopMetal2 spacing; signal layers; scan flush; the four-state reset run on the final netlist.
 
-- Setup at the slow corner, -0.77 ns on 15 endpoints (TNS -7.1 ns), in `func` and `mbist`: the correction pipe's
-  write bank register through the frame buffer's collision check into the packer's read row counter, a one-cycle
-  path across the die with single-drive gates on long nets (`runs/closure.rst`, Section 3).
-- Hold at the fast corner, -0.017 ns on one lane register, in every mode.
-- Capacitance, one register-block output at 343 fF at the slow corner (limit 300 fF).
-- Sign-off's `top_layer` item, a tool row: it counts the 72 port terminals on the bond pads (TopMetal2) as signal
-  routing above Metal5, and `make signal-layers-check`, which finds no signal wire above Metal5, stands in for it.
-- The mutant bar of a release: the main testbench alone catches 23 of 30 by sign-off's count (bar 26). The clock
-  gate and macro checks need probes bound inside the chip, which sign-off's design check forbids in the main bench,
-  so they run in a second build of `roc_tb` that a release does not count.
-- The post-route ECO (`flow/eco.tcl`, `flow/eco.mk`) is part of `make final` from commit `30dbf1a` on, and no
-  `make signoff` has run with it yet. Run E2 applied it to F17's routed database, followed by the finish stage, and
-  was judged with `signoff run --only slack,clocks,electrical`: setup -0.064 ns on 3 endpoints (from -0.77 ns on 15),
-  hold met at every corner (+0.103 ns fast), no slew or capacitance miss, every clock item met
-  (`runs/closure.rst`, Section 7). The pending rows still carry F17's figures, so the next `make signoff` will ask
-  for the hold and capacitance rows to be removed.
+Open:
+
+- Sign-off's `top_layer` item, a tool row in `signoff/pending`: it counts the 72 port terminals on the bond pads
+  (TopMetal2) as signal routing above Metal5. `make signal-layers-check`, which finds no signal wire or via above
+  Metal5 in the final DEF, stands in for it.
+- The mutant bar of a release. The main testbench alone catches 25 of 30 at the release run (bar 26; two more were
+  proved equivalent and one set aside). The survivors 7, 16 and 20 change only a clock gate enable, a macro's read
+  enable in write cycles, and the phase of a macro's BIST clock, which only probes inside the chip see; sign-off's design check
+  forbids such probes in the main bench, so they run in a second build of `roc_tb` that a release does not count
+  (28 of 30 with it). Survivors 14 and 29 are masked by other logic. `runs/release.rst` gives each.
+- Sign-off's macro power is about 3.8 times low (4.85 mW against 18.59 mW counted on F19), because OpenSTA weighs
+  the macro clock's `when` conditions by a product of pin duties. The figures reported here are the project's
+  (`runs/power.rst`, Section 3); sign-off's `power` and `ir` items pass with its own figure.
 - The kit's extra DRC rule sets are left out (`[decks] extra_rules = false`), as at a release of a design of over
   10,000 cells; signoff prints this on every run.
 
@@ -60,25 +58,25 @@ Open, each in `signoff/pending` with its figure and cause:
 |---|---|---|---|
 | Frame period, sustained | at most 25,600 core cycles | 24,597 | bench run `throughput` |
 | Bench runs | all pass, under 40 s together | 11 of 11 pass in each build; 37.7 s of simulation for both builds | `signoff --only bench` at `61343f6` |
-| Bench on netlists | all pass | 22 of 22 (synthesized and final) | `signoff` gatesim, F17 |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.5% branches (the main bench alone gives the same) | `signoff` coverage at `61343f6` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, control 20 of 20; the main bench alone 23 of 30 (open at a release) | `signoff` mutants at `61343f6` |
+| Bench on netlists | all pass | 22 of 22 (synthesized and final) | `signoff` gatesim, F19 |
+| RTL coverage | 90% lines and branches | 99.8% lines, 98.5% branches (the main bench alone gives the same) | `signoff` coverage, F19 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, control 20 of 20 with both builds; at the release, the main bench alone: 25 of 30 (open), control 20 of 20 | `signoff` mutants, F19 and its release run |
 | Utilization (cells, taps and macros over the core) | 53% at RTL freeze | core 2,751.84 um, die 3,480 um, die area 12,110,400 um2 | floorplan check |
-| Setup, slow corner, `func` and `mbist` | slack at least 0 | -0.77 ns, 15 endpoints, TNS -7.1 ns (open); +3.47 ns typical, +5.75 ns fast | `signoff` slack, F17 |
-| Hold, every mode | slack at least 0 | +0.18 ns slow, +0.075 ns typical, -0.017 ns fast on 1 endpoint (open) | `signoff` slack, F17 |
-| Leaf clock slew at the typical corner | at most 150 ps | met | `signoff` clocks, F17 |
-| Port skew | 3% of the period of each clock | met for `div4_clk`, `div2_clk`, `ring_clk` and scan shift | `signoff` clocks, F17 |
-| Slew and capacitance | Liberty limits | slew met; capacitance 1 pin over at the slow corner (open) | `signoff` electrical, F17 |
-| SRAM clock lead | at least 0.9 ns slow | 1.12 to 1.70 ns slow, 0.48 to 0.87 ns fast; macro input hold met at both corners | `make sram-clock-check`, F17 |
-| Idle standard-cell power | at most 15% of full load | 10.1% (typical and slow corner) | `make power-check`, F17 |
-| Partial-load standard-cell power | at most 60% of full load | 53.0% typical, 53.1% slow | `make power-check`, F17 |
-| Flops behind clock gates | at least 90%, two levels | 99.2%, 10 level-1 and 480 level-2 gates | `make clock-gating-check`, CI dry run at `6f01984` |
-| Scan chains | 8 chains, every flop | 8 chains of 991, every chain delivers | `make scan-flush-check` on F17's netlist at `6e25db7` |
-| No control output unknown after reset | none unknown | none on the final netlist | `make four-state-netlist-check`, F17 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, F17 |
-| Static IR drop at 1.25 times full load | 2% per rail (1.6% at full load) | VDD 0.383%, VSS 0.391% | `make ir-map`, F17; `signoff` ir passed |
-| LVS | clean | clean, 25 of 25 items | `signoff` lvs, F17 |
-| DRC | clean | clean: the main and density rule sets (the extra sets are not run) | `signoff` drc, F17 |
+| Setup, every mode | slack at least 0 | +0.130 ns slow (recovery; +0.338 ns on register paths), +3.93 ns typical, +5.88 ns fast | `signoff` slack, F19 |
+| Hold, every mode | slack at least 0 | +0.254 ns slow, +0.179 ns typical, +0.103 ns fast | `signoff` slack, F19 |
+| Leaf clock slew at the typical corner | at most 150 ps | met | `signoff` clocks, F19 |
+| Port skew | 3% of the period of each clock | met for `div4_clk`, `div2_clk`, `ring_clk` and scan shift | `signoff` clocks, F19 |
+| Slew, capacitance and fanout | Liberty limits | met at every corner | `signoff` electrical, F19 |
+| SRAM clock lead | at least 0.9 ns slow | 1.07 to 1.58 ns slow, 0.38 to 0.78 ns fast; macro input hold +0.51 ns slow, +0.11 ns fast | `make sram-clock-check`, F19 |
+| Idle standard-cell power | at most 15% of full load | 10.1% (typical and slow corner) | `make power-check`, F19 |
+| Partial-load standard-cell power | at most 60% of full load | 53.0% typical, 53.1% slow | `make power-check`, F19 |
+| Flops behind clock gates | at least 90%, two levels | 99.2%, 10 level-1 and 480 level-2 gates | `make clock-gating-check`, CI dry run at `a6cc2d4` |
+| Scan chains | 8 chains, every flop | 8 chains of 991, every chain delivers | `make scan-flush-check`, F19 |
+| No control output unknown after reset | none unknown | none on the final netlist | `make four-state-netlist-check`, F19 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, F19 |
+| Static IR drop at 1.25 times full load | 2% per rail (1.6% at full load) | VDD 0.384%, VSS 0.391% | `make ir-map`, F19; `signoff` ir passed |
+| LVS | clean | clean, 25 of 25 items | `signoff` lvs, F19 |
+| DRC | clean | clean: the main and density rule sets (the extra sets are not run) | `signoff` drc, F19 |
 
 ## Repository
 
@@ -102,7 +100,10 @@ results folder of another run and `HANDOFF=` another output folder, for example
 `make handoff RESULTS=<run>/build/orfs/results/ihp-sg13g2/roc_chip/base HANDOFF=build/<name>/handoff`. The chip GDS
 is built by `make chip-gds` where it is missing; one that exists is used as it is, and the target stops if it is
 older than the final DEF or GDS. Every view is read back after it is written, and a view that fails its check fails
-the target. Nothing that the target writes is committed.
+the target. Nothing that the target writes is committed. The views of release 1.0 were written from run F19's final database, and every
+view passed its read-back check: 76 LEF pins, 72 signal pins and 108 arc sets in each Liberty model, every instance of
+the supply netlist on `VDD` and `VSS`, and every net of the three SPEFs annotated except port nets and outputs
+without a load.
 
 The views are listed below.
 
@@ -156,7 +157,7 @@ fail on a bad input from `tests/cases/`.
 about 45 minutes on ten threads), runs the project's own checks (`scripts/own_checks.sh`: four-state and scan flush
 on the final netlist, power, SRAM clock lead, TopMetal2 spacing, signal layers; each must pass or stand in
 `signoff/pending`) and then every check of `signoff`, which writes the run's main figures to `runs/signoff.csv`
-(`--record`; commit the file after a run). The whole target took 1 hour 55 minutes on eight threads in run F17. `make handoff` writes
+(`--record`; commit the file after a run). The whole target took 2 hours 42 minutes on eight threads in run F19, the ECO stage 31 minutes of it. `make handoff` writes
 the hand-off views to `build/handoff` (below). `make pad-list` writes the pad table of the integration notes
 (`doc/pad_list.rst`) from the final database, and `make ir-map` draws the static IR drop of each rail at 1.25 times
 full-load power (`runs/roc_chip_ir_drop.png`) after `make power-check`.
