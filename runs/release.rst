@@ -1,0 +1,70 @@
+=======================
+Release 1.0: Run F19
+=======================
+
+Release 1.0 is the layout of run F19, the ``make signoff`` of ``runs/closure.rst``, Section 9. The release bars were
+judged by ``signoff run signoff/roc_chip.toml --release`` on F19's results in the same checkout, at commit
+``828a1bd``. A release run takes every check and counts only the main testbench for coverage and mutants, and it
+allows no open item, so the tool row of ``signoff/pending`` counts against it. A first release run was stopped by
+the machine's out-of-memory killer while a second ``signoff`` process ran beside it. The run recorded here was
+started again on its own, took 58 minutes and ended in:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 1096 s
+   FAIL  mutants      1 of 2 items passed, 1182 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   FAIL  routing      5 of 6 items passed, 1202 s
+           fail top_layer: 72 nets above Metal5: core_clk on TopMetal2 at 1661.000 3375.000 um, ...
+   PASS  lvs          25 of 25 items passed, 2478 s
+   PASS  drc          3 of 3 items passed, 3436 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL roc_chip (not signed off): 27 passed; failed: mutants, routing; not applicable: lock, frozen,
+   rebuilt, levels, faults
+
+1. Open Items
+=============
+
+The release fails on two items, which are listed below.
+
+=========================  =========================================  ==========================================
+Item                       Release bar                                Run F19
+=========================  =========================================  ==========================================
+``routing``, ``top_layer``  no signal net or port above Metal5         72 port terminals on TopMetal2, one per
+                                                                      bond pad; no signal wire or via above Metal5
+``mutants``, all           26 of 30 caught by the main testbench      25 of 30 (two more proved equivalent, one
+                                                                      set aside); control 20 of 20
+=========================  =========================================  ==========================================
+
+The ``top_layer`` item counts the chip's ports, whose terminals are the bond pads on TopMetal2. A flat chip with a
+pad ring has no other place for them, so the item stays open as a tool row, and ``make signal-layers-check``, which
+reads every signal wire and via of the final DEF, stands in for it. It passed on F19.
+
+2. Surviving Mutants
+====================
+
+The five survivors of the main testbench are listed below. None of them changes a pin of the chip in a zero-delay
+simulation, which is all that the main testbench may observe.
+
+=======  ======================================================  ================================================
+Mutant   Change                                                  Effect
+=======  ======================================================  ================================================
+7        ``lanes_tail_q != 2'd0`` stuck at 1 in ``roc_clocks``   the lanes' ``div4_clk`` branch keeps running
+                                                                 after a frame; every lane register it clocks
+                                                                 has its own enable
+14       ``!seen_any`` stuck at 0 in the south band select       a lane pick that never matters, since all
+                                                                 lanes push in the same cycles
+16       ``A_REN`` of frame macro 1 stuck at 1                   write-through in write cycles, whose output no
+                                                                 register takes
+20       ``A_BIST_CLK`` of the dead-time macro inverted          the BIST operations run half a cycle early with
+                                                                 the same data; the March test reads no
+                                                                 different value
+29       ``packer_enable_q`` never reset                         the packer's gate enable is ORed with the
+                                                                 reset-open term, which masks its value until
+                                                                 the register is first loaded
+=======  ======================================================  ================================================
+
+Mutants 7, 16 and 20 are caught by the probes of the second build of ``roc_tb`` (``tb/roc_tb_probes.sv``), which
+watch the clock gates and the macro pins. Sign-off's design check does not let the main testbench reach inside the
+chip, and a release does not count the second build. The tool's equivalence and set-aside analysis decided
+mutants 0, 4 and 15 in this run, and left the five above undecided.
