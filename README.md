@@ -17,8 +17,8 @@ and the keep-out square at the southwest core corner.
 ## Status
 
 Release 1.0 is declared here. It rests on run F19, the `make signoff` of commit `828a1bd`, and its
-`signoff run --release` on F19's results ended in SIGNOFF FAIL, with 27 checks passed and two failed, mutants and routing (`runs/release.rst`). The design is **not signed
-off**: two items stay open, listed below.
+`signoff run --release` on F19's results ended in SIGNOFF FAIL, with 27 checks passed and two failed, mutants and
+routing (`runs/release.rst`). The design is **not signed off**: two items stay open, listed below.
 
 The RTL was frozen at commit `5fcd89d`; three changes followed, each for a sign-off miss: three-stage reset
 synchronizers, a level-1 gate on the lanes' `div4_clk`, and registered band busy flags (specification Section 3.3).
