@@ -27,14 +27,14 @@ started again on its own, took 58 minutes and ended in:
 
 The release fails on two items, which are listed below.
 
-=========================  =========================================  ==========================================
-Item                       Release bar                                Run F19
-=========================  =========================================  ==========================================
+==========================  =========================================  ==========================================
+Item                        Release bar                                Run F19
+==========================  =========================================  ==========================================
 ``routing``, ``top_layer``  no signal net or port above Metal5         72 port terminals on TopMetal2, one per
-                                                                      bond pad; no signal wire or via above Metal5
-``mutants``, all           26 of 30 caught by the main testbench      25 of 30 (two more proved equivalent, one
-                                                                      set aside); control 20 of 20
-=========================  =========================================  ==========================================
+                                                                       bond pad; no signal wire or via above Metal5
+``mutants``, all            26 of 30 caught by the main testbench      25 of 30 (two more proved equivalent, one
+                                                                       set aside); control 20 of 20
+==========================  =========================================  ==========================================
 
 The ``top_layer`` item counts the chip's ports, whose terminals are the bond pads on TopMetal2. A flat chip with a
 pad ring has no other place for them, so the item stays open as a tool row, and ``make signal-layers-check``, which

@@ -53,8 +53,8 @@ F14    F13's placement, ``div2_clk`` root delay, balance   final db    -1.32    
 F15    F14 with a buffer at slow clock gate outputs        final db    -0.99     -10.97     2      0         0    -       closure.rst
 F16    F15 placed again with 40% slew and capacitance      final db    -0.77     -7.12      2      0         0    -       closure.rst
        repair margins
-F17    ``make signoff`` at ``6f01984`` (F16's flow from   sign-off    -0.77     -7.12      2      0         0    -       closure.rst
-       a clean checkout)
+F17    ``make signoff`` at ``6f01984`` (F16's flow         sign-off    -0.77     -7.12      2      0         0    -       closure.rst
+       from a clean checkout)
 E1     post-route ECO on a copy of F12's routed database   final db    -0.43     -2.95      0      -         0    -       closure.rst
 E2     post-route ECO on a copy of F17's routed database   final db    -0.064    -0.16      0      -         0    -       closure.rst
 E3     E2 with a setup margin of 0.25 ns                   ECO route   -0.084    -0.22      -      -         0    -       closure.rst
