@@ -17,7 +17,7 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
              NUM_CORES=$(NUM_CORES)
 
-.PHONY: all ci lock bench model-test synth floorplan place early cts route eco final \
+.PHONY: all ci lock bench model-test synth floorplan place early cts route eco final scan-order-test \
         floorplan-check clock-gating-check four-state-check tm2-spacing-check \
         scan-flush-check four-state-netlist-check power-check sram-clock-check signal-layers-check \
         handoff ir-map signoff clean
@@ -60,9 +60,12 @@ cts: place
 # functional hold with the fast corner alone, then shift-mode hold at both
 # corners. The database is rewritten in place; the flow's own copy is kept
 # beside it.
-# The margin covers what routing takes back: with 0.05 ns, run F8 missed
-# hold by up to 0.19 ns after routing.
-ROC_HOLD_MARGIN ?= 0.25
+# The margin covers what routing takes back from most endpoints near the
+# limit (95th percentile 0.07 to 0.09 ns on F19's registers); the tail,
+# up to 0.3 ns, is left to the post-route ECO, which sees it extracted.
+# At 0.25 ns the repair also filled about 6,000 scan hops that hold by
+# 0.15 to 0.25 ns (runs/recovery.rst).
+ROC_HOLD_MARGIN ?= 0.10
 HOLD_ENV := ROC_HOME=$(CURDIR) ROC_FUNC_SDC=$(CURDIR)/constraints/roc_chip_func.sdc \
             PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib NUM_CORES=$(NUM_CORES) \
@@ -138,6 +141,17 @@ clock-gating-check: place
 	grep -E '^FAIL  level-1 gates' build/clock_gating/bad.log
 	grep -E '^CLOCK' build/clock_gating/bad.log
 
+# The scan reorder of the tree step must stop on a chain through an
+# inverter and on a forked chain.
+scan-order-test: cts
+	mkdir -p build/scan_order
+	for fault in inverter fork; do \
+	  SCAN_ODB=$(RESULTS)/4_cts.odb BAD_FAULT=$$fault REPORTS_DIR=$(CURDIR)/build/scan_order \
+	    openroad -no_init -exit tests/cases/scan_order_bad.tcl > build/scan_order/$$fault.log 2>&1; \
+	  status=$$?; test $$status -eq 1 || { echo "scan order: $$fault case gave $$status, not 1"; exit 1; }; \
+	  grep -E 'FLW-095[57]' build/scan_order/$$fault.log; \
+	done
+
 four-state-check:
 	mkdir -p build/four_state
 	scripts/check_four_state.sh
@@ -182,6 +196,7 @@ power-check:
 	grep -E '^FAIL  workload: [1-9][0-9]* of [0-9]+ routed nets carry no parasitics' $(POWER_DIR)/bad.log
 
 include flow/power.mk
+include flow/report.mk
 
 # Signal routing on Metal1 to Metal5 in the final DEF, which stands in for
 # sign-off's top_layer item (see signoff/pending), and a planted TopMetal2

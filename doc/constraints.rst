@@ -59,7 +59,9 @@ and the ring node takes it through the clock mux, so every register is on it.
 -----------
 
 The margins below apply to every clock in every mode. Both macros and the pad cells have slow and fast Liberty
-views, so no instance is timed by a typical view alone and no 10% derate is set.
+views, so no instance is timed by a typical view alone and no 10% derate is set. The fast corner is 1.32 V and
+-40 C for the standard cells and pads, but the SRAM macros are timed in it with the kit's fast view at -55 C
+(``fast_1p32V_m55C``), the nearest that the kit has, because it gives the macros no view at -40 C.
 
 ==========================================  ====================================
 Item                                        Value

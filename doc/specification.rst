@@ -139,6 +139,32 @@ the last feeds only the next. A shift takes 991 ``core_clk`` cycles at 40 ns.
 3.5 Clock Tree
 --------------
 
+Every clock reaches its registers through a buffered tree below its pad or clock gate. Leaves hold eight clock pins
+at most (Liberty's fanout limit of 8 binds clock nets too) within a cluster of 50 um, and root wires are buffered
+every 200 um. The cells of each level follow from its load, with the slews below taken from the kit's Liberty at an
+input slew of 0.1 ns. The wire is 0.145 fF/um, the platform's clock estimate.
+
+=====================  ==========================================  ==========  ================  ================
+Level                  Load                                        Cell        Slew, slow        Slew, typical
+=====================  ==========================================  ==========  ================  ================
+Leaf                   8 clock pins of 2.9 fF, about 150 um of     buf_4       about 95 ps       about 65 ps
+                       wire: about 45 fF
+Root of a gated tree   2 to 4 leaf inputs of 3.7 fF and up to      buf_4       up to 95 ps       up to 65 ps
+                       200 um of wire: up to 45 fF
+Trunk                  up to 8 buffer inputs and 200 um of wire:   buf_4,      under 250 ps      under 160 ps
+                       60 to 250 fF                                buf_8,
+                                                                   buf_16
+=====================  ==========================================  ==========  ================  ================
+
+A clock gate (``sg13g2_slgcp_1``) drives like a single-strength buffer (200 ps of slew at the slow corner into
+30 fF), so each gated tree begins with a buffer beside its gate. ``sg13g2_buf_2`` would give a leaf 200 ps at the
+slow corner and 130 ps at the typical one, too close to the 150 ps limit at the clock pins once routed. The tree
+builder is given ``sg13g2_buf_4`` for roots and leaves and ``sg13g2_buf_4`` to ``sg13g2_buf_16`` for its wire
+segments. After the tree is built, each buffer whose slowest load pin exceeds 120 ps at the slow corner with
+placement parasitics (a net into clock pins) or 250 ps (a trunk that drives only buffers) takes the next size.
+Without a list the tree builder took ``sg13g2_buf_16`` at every level, whose input is 17.0 fF against 3.7 fF for
+``sg13g2_buf_4``.
+
 Sign-off holds the port registers of each clock within 3% of its period of the mean clock arrival of all registers
 on that clock: 1.165 ns for ``div4_clk``, 0.58 ns for ``div2_clk`` and 1.2 ns for ``core_clk`` in scan shift, where
 every register counts. The 32 lane pin registers hang at the end of the lanes' ``div4_clk`` tree, which spans the
@@ -152,6 +178,9 @@ registers serve the functional and the scan-shift sets, so one balance meets bot
 
 Each macro gets one clock buffer at its pins, which drives ``A_CLK`` and ``A_BIST_CLK`` together. The tree builder
 takes only ``A_CLK`` as a sink, so a tree of its own would leave ``A_BIST_CLK`` on a trunk net.
+
+After the tree is built, the flops of each scan chain are ordered by clock gate subtree and then by leaf, so that
+consecutive flops share a leaf where placement allows, and the chain keeps its first and last flop.
 
 4. Resets
 =========

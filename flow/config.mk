@@ -153,6 +153,26 @@ export CTS_BUF_DISTANCE     = 200
 # of up to 391 ps at the typical corner (run F2, limit 150 ps).
 export CTS_CLUSTER_DIAMETER = 50
 
+# Buffers by level (specification Section 3.5). A leaf drives eight clock
+# pins of 2.9 fF and about 35 fF of wire, which sg13g2_buf_4 takes with a
+# slew of 117 ps at the slow corner. A gated tree's root sits next to its
+# clock gate and drives two to four leaves, and trunks drive the next level
+# over 200 um at most, so both start at sg13g2_buf_4 too and take sg13g2_buf_8
+# where their load is larger. Without a list the tree builder takes
+# sg13g2_buf_16 at every level. CTS_ARGS replaces the settings above, so it
+# repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -root_buf sg13g2_buf_4 \
+  -tree_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_buffer sg13g2_buf_4
+
+# Clock buffers whose slowest load pin is over these slews (ns, slow
+# corner, placement parasitics) take the next size after the tree is built:
+# the first at clock pins, the second on trunks between buffers.
+export ROC_CLOCK_DRIVER_SLEW ?= 0.12
+export ROC_CLOCK_TRUNK_SLEW  ?= 0.25
+
 # The packer strip is released before the tree is built. Timing is
 # repaired in the post hook, after the SDC has been read again with
 # propagated clocks. The SDC path is passed as ROC_SDC, since SDC_FILE is

@@ -384,31 +384,40 @@ foreach net $touched {
 record nets_rerouted [llength $touched]
 
 global_route -end_incremental
-set drc_report $work/${tag}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 
-# Antenna repair as in the flow's own detailed route. Ahead of it, on a
-# database that is partly routed, repair_antennas read the detailed wires
-# (GRT-0121), and the route that followed stopped on pins that had lost
-# their access points (DRT-1231).
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 5} {
-  set locked [lock_cells]
-  repair_antennas
-  unlock_cells $locked
+# A step that changed no net keeps the routing of the step before, and the
+# detailed router, which takes about ten minutes even for no change, is
+# not run.
+set drc_count 0
+if {[llength $touched] == 0} {
+  record route_skipped 1
+} else {
+  set drc_report $work/${tag}_drc.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  incr antenna_rounds
-}
-record antenna_rounds     $antenna_rounds
-record antenna_violations [check_antennas -report_file $work/${tag}_antenna.rpt]
 
-if {![file exists $drc_report]} {
-  utl::error FLW 942 "The detailed router wrote no report $drc_report."
+  # Antenna repair as in the flow's own detailed route. Ahead of it, on a
+  # database that is partly routed, repair_antennas read the detailed wires
+  # (GRT-0121), and the route that followed stopped on pins that had lost
+  # their access points (DRT-1231).
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 5} {
+    set locked [lock_cells]
+    repair_antennas
+    unlock_cells $locked
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    incr antenna_rounds
+  }
+  record antenna_rounds $antenna_rounds
+
+  if {![file exists $drc_report]} {
+    utl::error FLW 942 "The detailed router wrote no report $drc_report."
+  }
+  set stream [open $drc_report]
+  set drc_count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  record drc_violations $drc_count
 }
-set stream [open $drc_report]
-set drc_count [regexp -all -line {^violation type:} [read $stream]]
-close $stream
-record drc_violations $drc_count
+record antenna_violations [check_antennas -report_file $work/${tag}_antenna.rpt]
 lap route
 
 filler_placement $::env(FILL_CELLS)

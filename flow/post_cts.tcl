@@ -2,6 +2,9 @@
 # post_cts.tcl -- constraints and timing repair on the built tree
 # ============================================================================
 
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # The pre-tree latency on the SRAM clock pins would otherwise stay on them
 # under the propagated clocks, so it is removed before the SDC is read again.
 unset_clock_latency [get_pins -hierarchical */A_CLK]
@@ -9,6 +12,49 @@ unset_clock_latency [get_pins -hierarchical */A_CLK]
 # Constraints with propagated clocks
 set ::clock_tree_built 1
 source $::env(ROC_SDC)
+
+# Clock buffer sizes
+# The tree builder takes sg13g2_buf_4 at every level (config.mk). A buffer
+# whose slowest load pin is over its limit at the slow corner takes the
+# next size, so that the drive follows the load of each net. Nets into
+# register, clock gate and macro clock pins are held to
+# ROC_CLOCK_DRIVER_SLEW, and trunks, which drive only buffers, to
+# ROC_CLOCK_TRUNK_SLEW, since sign-off's 150 ps holds at clock pins.
+proc clock_trunk {loads} {
+  foreach pin $loads {
+    if {![regexp {^sg13g2_buf_} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set upsized 0
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach cell [get_cells clkbuf_*] {
+    if {![regexp {^sg13g2_buf_([0-9]+)$} [get_property $cell ref_name] -> strength] || $strength >= 16} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set limit [expr {[clock_trunk $loads] ? $::env(ROC_CLOCK_TRUNK_SLEW) : $::env(ROC_CLOCK_DRIVER_SLEW)}]
+    set worst 0.0
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $limit} {
+      replace_cell $cell sg13g2_buf_[expr {$strength * 2}]
+      incr changed
+    }
+  }
+  incr upsized $changed
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 944 "$upsized clock buffers upsized."
 
 # The unit enable registers in roc_clocks sit on the ungated root branch,
 # 2.5 to 3.2 ns ahead of the gated registers whose state they sample

@@ -2,6 +2,9 @@
 # scan_stitch.tcl -- eight scan chains stitched by location
 # ============================================================================
 
+# Shared tie cells
+source [file join [file dirname [info script]] tie_share.tcl]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]

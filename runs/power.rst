@@ -11,27 +11,21 @@ parasitics. Standard-cell power includes the clock network, which is also given 
 1. Power per Workload
 =====================
 
-The power at the typical corner (1.20 V, 25 C) is listed below in mW, over the window of each run.
+The power of each workload is listed below in mW, over the window of each run, at the typical corner (1.20 V, 25 C)
+and at the slow corner (1.08 V, 125 C), which is the corner of the specification's targets. The last column is
+standard-cell power against that of full load at the same corner.
 
-==========  ================  ======  ============  ==========  =========  ==========  ======  ======  ======  =======
-Workload    Window (ns)       Total   Cells, all    Internal    Switching  Leakage     Clock   Macros  Pads    Cells /
-                                                                                                               full
-==========  ================  ======  ============  ==========  =========  ==========  ======  ======  ======  =======
-Full load   253,651-743,453   63.74   20.09         13.36       6.71       0.018       10.38   18.59   25.06   100%
-Idle        24,488-64,252     7.59    2.03          1.16        0.85       0.017       1.71    0.014   5.55    10.1%
-Partial     104,512-601,562   33.70   10.66         7.11        3.53       0.018       5.98    8.78    14.26   53.0%
-==========  ================  ======  ============  ==========  =========  ==========  ======  ======  ======  =======
-
-The same at the slow corner (1.08 V, 125 C) is listed below.
-
-==========  ================  ======  ============  ==========  =========  ==========  ======  ======  ======  =======
-Workload    Window (ns)       Total   Cells, all    Internal    Switching  Leakage     Clock   Macros  Pads    Cells /
-                                                                                                               full
-==========  ================  ======  ============  ==========  =========  ==========  ======  ======  ======  =======
-Full load   253,651-743,453   51.20   16.49         11.11       5.30       0.082       8.15    14.27   20.44   100%
-Idle        24,488-64,252     6.26    1.67          0.91        0.68       0.080       1.36    0.067   4.52    10.1%
-Partial     104,512-601,562   27.18   8.75          5.88        2.79       0.082       4.70    6.79    11.63   53.1%
-==========  ================  ======  ============  ==========  =========  ==========  ======  ======  ======  =======
+==========  ========  ===============  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+Workload    Corner    Window (ns)      Total   Cells, all  Internal  Switching  Leakage  Clock   Macros  Pads    Cells /
+                                                                                                                 full
+==========  ========  ===============  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+Full load   typical   253,651-743,453  63.74   20.09       13.36     6.71       0.018    10.38   18.59   25.06   100%
+Idle        typical   24,488-64,252    7.59    2.03        1.16      0.85       0.017    1.71    0.014   5.55    10.1%
+Partial     typical   104,512-601,562  33.70   10.66       7.11      3.53       0.018    5.98    8.78    14.26   53.0%
+Full load   slow      253,651-743,453  51.20   16.49       11.11     5.30       0.082    8.15    14.27   20.44   100%
+Idle        slow      24,488-64,252    6.26    1.67        0.91      0.68       0.080    1.36    0.067   4.52    10.1%
+Partial     slow      104,512-601,562  27.18   8.75        5.88      2.79       0.082    4.70    6.79    11.63   53.1%
+==========  ========  ===============  ======  ==========  ========  =========  =======  ======  ======  ======  =======
 
 Idle standard-cell power is 10.1% of full load at both corners (limit 15%), and partial load 53.0% typical and
 53.1% slow (limit 60%). The pads' figures hold their I/O supply as well, as the Liberty of the pad cells gives it.
@@ -55,40 +49,49 @@ Macro                                          Full load             Idle       
 3. Macro Power Against the Sign-off Figure
 ==========================================
 
-Sign-off's power check gives a much lower macro power than the project's check for the same routed design, window
-and corner: 4.848 mW for all 13 macros on run F19, against the 18.59 mW of Section 1. The cause was traced on run
-F17, whose figures were the same, with the same duty and toggle rate on every macro pin in both tools. The kit's Liberty
-puts almost the whole access energy on the rising edge of ``A_CLK``, under ``when`` conditions on ``A_MEN``,
-``A_WEN`` and ``A_REN`` (110.92 pJ for a write and 91.83 pJ for a read of the 1024 x 64 macro at the typical corner).
-OpenSTA weighs such a condition by the product of the pin duties, as if the pins were independent. Here ``A_WEN`` and
-``A_REN`` are only ever high with ``A_MEN``, so the product understates the access edges by the factor
-1 / duty(``A_MEN``): about 10 for a frame macro, 6 for a gain macro and 1.5 for the dead-time macro. For frame macro 0
-the counted write edges are 4,096 of 50,453 (0.0812), and the product of duties gives 0.00807.
+Sign-off's power check gives a much lower macro power than the project's check for the same routed design, window and
+corner: 4.848 mW for all 13 macros on run F19 at the typical corner, against the 18.59 mW of Section 1 at that corner.
+The cause was traced on run F17, whose figures were the same, with the same duty and toggle rate on every macro pin in
+both tools. The kit's Liberty puts almost the whole access energy on the rising edge of ``A_CLK``, under ``when``
+conditions on ``A_MEN``, ``A_WEN`` and ``A_REN`` (110.92 pJ for a write and 91.83 pJ for a read of the 1024 x 64 macro
+at the typical corner). OpenSTA weighs such a condition by the product of the pin duties, as if the pins were
+independent. Here ``A_WEN`` and ``A_REN`` are only ever high with ``A_MEN``, so the product understates the access
+edges by the factor 1 / duty(``A_MEN``): about 10 for a frame macro, 6 for a gain macro and 1.5 for the dead-time
+macro. For frame macro 0 the counted write edges are 4,096 of 50,453 (0.0812), and the product of duties gives
+0.00807.
 
 The project's check therefore stops the activity of ``A_CLK`` and ``A_BIST_CLK`` and adds the Liberty energy of each
 clock edge by its counted state of ``A_MEN``, ``A_WEN`` and ``A_REN`` (``scripts/roc_power_report.tcl``). A check by
-hand agrees with it: the access counts times the Liberty energies give 1.12 mW for each frame macro, 1.54 mW for each
-gain macro and 1.74 mW for the dead-time macro, 16.84 mW in all, and the address, data and mask pins add the rest of
-the 18.59 mW. Sign-off's frame macro figure comes to 32 pJ per access, below the cheapest access in the Liberty. The
-figures reported here are the project's. Sign-off's ``power`` check has no limit on macro power and passes, and its
-total is not used for a target. It is also the power from which sign-off computes its ``ir`` item, so that item is
-judged with the macro current understated by about 3.8 times. The own drop map of Section 4 uses the counted macro
-power.
+hand at the typical corner agrees with it: the access counts times the Liberty energies give 1.12 mW for each frame
+macro, 1.54 mW for each gain macro and 1.74 mW for the dead-time macro, 16.84 mW in all, and the address, data and
+mask pins add the rest of the 18.59 mW. Sign-off's frame macro figure comes to 32 pJ per access, below the cheapest
+access in the Liberty. The figures reported here are the project's. Sign-off's ``power`` check has no limit on macro
+power and passes, and its total is not used for a target. It is also the power from which sign-off computes its ``ir``
+item, so that item is judged with the macro current understated by about 3.8 times. The own drop map of Section 4 uses
+the counted macro power.
 
 4. Static IR Drop
 =================
 
-``make ir-map`` sets every cell and macro of the final database to 1.25 times its full-load power at the typical
-corner (48.35 mW in all, pads left out as in the specification, Section 9.7) and solves each rail from the bond pads
-of its five supply pads. The results are listed below.
+``make ir-map`` sets every cell and macro of the final database to 1.25 times its full-load power at one corner and
+solves each rail from the bond pads of its five supply pads. Pads are left out as in the specification, Section 9.7.
+``IR_CORNER=typ``, the default, takes the power of the typical corner (48.35 mW in all at 1.25 times) on a 1.20 V
+supply, and ``IR_CORNER=slow`` takes that of the slow corner (38.45 mW) on 1.08 V. Each drop is given as a
+percentage of its own corner's supply. Both corners were solved on run F19's final database with the instance power
+of the power check of Section 1, in about 3.5 minutes each on three threads. The results are listed below.
 
-====  ======================  =================================================  ==========================
-Rail  Worst drop at 1.25 x    Worst instance                                     At the full-load power
-====  ======================  =================================================  ==========================
-VDD   4.607 mV (0.384%)       clock buffer of ``u_corr`` stage 4, (1734, 1758)   3.686 mV (0.307%)
-VSS   4.694 mV (0.391%)       register clock buffer 4, (880, 1308)               3.755 mV (0.313%)
-====  ======================  =================================================  ==========================
+====  ========  ======================  =================================================  ==========================
+Rail  Corner    Worst drop at 1.25 x    Worst instance                                     At the full-load power
+====  ========  ======================  =================================================  ==========================
+VDD   typical   4.607 mV (0.384%)       clock buffer of ``u_corr`` stage 4, (1734, 1758)   3.686 mV (0.307%)
+VDD   slow      4.063 mV (0.376%)       clock buffer of ``u_corr`` stage 4, (1734, 1758)   3.250 mV (0.301%)
+VSS   typical   4.694 mV (0.391%)       register clock buffer 4, (880, 1308)               3.755 mV (0.313%)
+VSS   slow      4.159 mV (0.385%)       register clock buffer 4, (880, 1308)               3.327 mV (0.308%)
+====  ========  ======================  =================================================  ==========================
 
-The requirement is 2% of the supply at 1.25 times full load (1.6% at full load), so both rails are well inside it.
-The map of the drop is ``runs/roc_chip_ir_drop.png``. Sign-off's ``ir`` item on the same run, at the full-load power
-with its own macro figure, gives 0.230% on VDD and 0.234% on VSS at the same two instances, and passes.
+The slow corner draws about 12% less current (38.45 mW at 1.08 V against 48.35 mW at 1.20 V), so its drop is a
+little smaller even as a share of the lower supply, at the same two instances. The requirement is 2% of the supply at
+1.25 times full load (1.6% at full load), so both rails are well inside it at both corners. The map of the typical
+corner is ``runs/roc_chip_ir_drop.png``, and ``make ir-map IR_CORNER=slow`` draws the slow one as
+``runs/roc_chip_ir_drop_slow.png``. Sign-off's ``ir`` item on the same run, at the typical corner and the full-load
+power with its own macro figure, gives 0.230% on VDD and 0.234% on VSS at the same two instances, and passes.

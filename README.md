@@ -31,12 +31,29 @@ SIGNOFF OPEN: 27 checks passed, DRC (3 of 3) and LVS (25 of 25) among them, and 
 Every project check passed. Figures below are F19's unless a row names another run (`runs/closure.rst`, Section 9;
 `runs/runs.rst`; `runs/power.rst`).
 
+Release 1.1 recovers cells and clock power on the same RTL, outline, floorplan, limits and pad ring. Its flow
+builds the clock tree from a cell plan by level (specification Section 3.5), shares tie cells among nearby pins,
+orders each scan chain by clock leaf after the tree, and repairs hold before routing at a margin of 0.10 ns, leaving
+the rest to the post-route ECO, which now also repairs functional hold at the slow corner. Its closing run is not
+finished yet, so every figure below is still release 1.0's (run F19), and release 1.0 stays buildable from commit
+`828a1bd`. `runs/recovery.rst` records the trials.
+
 Closed in F19: setup and hold in every mode at every corner; slew, capacitance and fanout; every clock check (port
 skew of every clock and of scan shift, leaf clock slew, SRAM clock slew); recovery and removal; crossings;
-equivalence; the bench on RTL and on both netlists; coverage; mutants with both builds of the testbench; power
+equivalence (see below); the bench on RTL and on both netlists; coverage; mutants with both builds of the testbench; power
 (idle 10.1%, partial load 53.0% of full-load cell power, no macro selected in idle, selects and accesses agreeing on
 all 13 macros); static IR drop; the power grid; placement; antennas; DRC; LVS; the SRAM clock lead and macro input
 hold at both corners; TopMetal2 spacing; signal layers; scan flush; the four-state reset run on the final netlist.
+
+Equivalence of the final netlist with the RTL is proved for 27,387 of 27,388 compare points. The last one, bit 0 of
+the frame number that the packer keeps for buffer 0 (`u_core.u_packer.g_frame[0].number[0]`), rests on 20,000 random
+cycles, which found no difference. That register has no reset and is loaded only when `frame_number[0]` is 0, so it
+holds 0 after its first load: from a start of zeros it is a constant, and the register-by-register proof finds no
+partner for it among the RTL's registers. Its cone in the final netlist is the RTL's, and the final netlist is
+proved equal to the synthesized one in full.
+
+The fast corner (1.32 V, -40 C) times the SRAM macros with the kit's -55 C Liberty (`fast_1p32V_m55C`), the nearest
+view that the kit has, while standard cells and pads are at -40 C.
 
 Open:
 
@@ -48,7 +65,8 @@ Open:
   enable in write cycles, and the phase of a macro's BIST clock, which only probes inside the chip see; sign-off's design check
   forbids such probes in the main bench, so they run in a second build of `roc_tb` that a release does not count
   (28 of 30 with it). Survivors 14 and 29 are masked by other logic. `runs/release.rst` gives each.
-- Sign-off's macro power is about 3.8 times low (4.85 mW against 18.59 mW counted on F19), because OpenSTA weighs
+- Sign-off's macro power is about 3.8 times low (4.85 mW against 18.59 mW counted on F19, both at the typical
+  corner), because OpenSTA weighs
   the macro clock's `when` conditions by a product of pin duties. The figures reported here are the project's
   (`runs/power.rst`, Section 3); sign-off's `power` and `ir` items pass with its own figure.
 - The kit's extra DRC rule sets are left out (`[decks] extra_rules = false`), as at a release of a design of over
@@ -68,13 +86,14 @@ Open:
 | Port skew | 3% of the period of each clock | met for `div4_clk`, `div2_clk`, `ring_clk` and scan shift | `signoff` clocks, F19 |
 | Slew, capacitance and fanout | Liberty limits | met at every corner | `signoff` electrical, F19 |
 | SRAM clock lead | at least 0.9 ns slow | 1.07 to 1.58 ns slow, 0.38 to 0.78 ns fast; macro input hold +0.51 ns slow, +0.11 ns fast | `make sram-clock-check`, F19 |
-| Idle standard-cell power | at most 15% of full load | 10.1% (typical and slow corner) | `make power-check`, F19 |
+| Idle standard-cell power | at most 15% of full load | 10.1% at the typical (1.20 V, 25 C) and slow (1.08 V, 125 C) corners | `make power-check`, F19 |
 | Partial-load standard-cell power | at most 60% of full load | 53.0% typical, 53.1% slow | `make power-check`, F19 |
 | Flops behind clock gates | at least 90%, two levels | 99.2%, 10 level-1 and 480 level-2 gates | `make clock-gating-check`, CI dry run at `a6cc2d4` |
 | Scan chains | 8 chains, every flop | 8 chains of 991, every chain delivers | `make scan-flush-check`, F19 |
 | No control output unknown after reset | none unknown | none on the final netlist | `make four-state-netlist-check`, F19 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, F19 |
-| Static IR drop at 1.25 times full load | 2% per rail (1.6% at full load) | VDD 0.384%, VSS 0.391% | `make ir-map`, F19; `signoff` ir passed |
+| Static IR drop at 1.25 times full load, typical corner (1.20 V, 25 C) | 2% per rail (1.6% at full load) | VDD 0.384%, VSS 0.391% | `make ir-map`, F19; `signoff` ir passed |
+| Static IR drop at 1.25 times full load, slow corner (1.08 V, 125 C) | 2% per rail (1.6% at full load) | VDD 0.376%, VSS 0.385% | `make ir-map IR_CORNER=slow`, F19 |
 | LVS | clean | clean, 25 of 25 items | `signoff` lvs, F19 |
 | DRC | clean | clean: the main and density rule sets (the extra sets are not run) | `signoff` drc, F19 |
 
@@ -160,4 +179,8 @@ on the final netlist, power, SRAM clock lead, TopMetal2 spacing, signal layers; 
 (`--record`; commit the file after a run). The whole target took 2 hours 42 minutes on eight threads in run F19, the ECO stage 31 minutes of it. `make handoff` writes
 the hand-off views to `build/handoff` (below). `make pad-list` writes the pad table of the integration notes
 (`doc/pad_list.rst`) from the final database, and `make ir-map` draws the static IR drop of each rail at 1.25 times
-full-load power (`runs/roc_chip_ir_drop.png`) after `make power-check`.
+full-load power at the typical corner (`runs/roc_chip_ir_drop.png`), and `make ir-map IR_CORNER=slow` at the slow
+corner (`runs/roc_chip_ir_drop_slow.png`), after `make power-check`. `make tree-report` lists the clock cells by
+clock, level and master, the insertion delay and skew at the slow and fast corners, the hold delay cells by class,
+the tie cells and the scan hops between clock leaves of a database (`TREE_ODB`, with `TREE_SPEF_SLOW` and
+`TREE_SPEF_FAST`, or placement estimates without them).
