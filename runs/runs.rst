@@ -61,6 +61,10 @@ E3     E2 with a setup margin of 0.25 ns                   ECO route   -0.084   
 E4     E2 with weak drivers on missing paths mended        final db    +0.130    0          0      -         0    -       closure.rst
 F19    ``make signoff`` at ``71f041c`` / ``828a1bd``       sign-off    +0.130    0          0      0         0    -       closure.rst
        (F17's flow with E4's ECO, clean checkout)
+R1     F19's placement, tree builder given a buffer list   tree        +0.46     -          -      -         -    -       recovery.rst
+R2     R1 with ``buf_4`` roots, clock buffers sized to     tree        +0.80     -          -      -         -    -       recovery.rst
+       their load, hold margin 0.10 ns
+R3     R2 with scan order by leaf, 0.25 ns trunk slew      tree        +0.66     -          -      -         -    -       recovery.rst
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
@@ -68,6 +72,6 @@ that the figure was not measured in that run. The tree runs T1 and T2 give slack
 and their hold misses are described in the record. The DRC column of F1 to F3 and F6 to F8 is the detailed router's
 own count at the end of routing; for F4 and F10 it is the number of markers that sign-off's decks counted. F5's
 and F10's areas are from the floorplan check on their placed databases (F10's from the CI run of the same commit).
-F5's figure is from its tree step (slow corner alone, placement parasitics), and F9 stopped in global routing
+F5's and R1 to R3's figures are from their tree step (slow corner alone, placement parasitics), and F9 stopped in global routing
 (GRT-0183), which the next commit fixed. F2's area is from the final database; F1's was not measured after
 placement (53.4%).

@@ -1,0 +1,193 @@
+=================================
+Recovery Runs R1-R3 and F20
+=================================
+
+Release 1.0 (run F19) met every sign-off item but the ``top_layer`` tool row with 58,783 placed standard cells
+against 32,159 logic cells. These runs take the same RTL, outline, floorplan, limits and pad ring, and recover the
+clock tree, the hold delay cells and the tie cells. R1 to R3 build the tree again on F19's placement
+(``3_place.odb``) and are judged at the tree stage with placement parasitics. F20 is ``make signoff`` from a clean
+checkout with the resulting flow.
+
+1. Cells of Release 1.0
+=======================
+
+``make tree-report`` on F19's final database, with the extracted parasitics of its last ECO step, counts the cells
+below. The clock network took 10.38 of 20.09 mW of full-load standard-cell power at the typical corner
+(``runs/power.rst``).
+
+==================================================  ==========  ===============
+Cells on F19's final database                       Count       Area (um2)
+==================================================  ==========  ===============
+Clock buffers (2,583 ``sg13g2_buf_16``)             2,816       -
+Delay cells on signal nets                          8,522       -
+Delay cells on clock nets                           57          -
+Tie cells (``sg13g2_tiehi`` and one ``tielo``)      7,426       53,895
+Scan flip-flops                                     7,928       503,705
+All standard cells (``cell_area_um2``)              58,783      1,108,426
+==================================================  ==========  ===============
+
+The delay cells on signal nets are sorted below by the first load of their chain, as in ``runs/closure.rst``,
+Section 2. A chain that drives pins of several classes counts as logic first, then macro, other, data, reset, and
+scan input last.
+
+=====================================  ==========
+Class                                  Cells
+=====================================  ==========
+Scan input (``SCD``)                   6,299
+Logic toward a data input              1,339
+Register data input (``D``)            332
+Macro BIST address                     10
+Register reset                         1
+Input pad chains (fixed)               280
+Output pad chains (fixed)              261
+All                                    8,522
+=====================================  ==========
+
+2. Clock Tree Plan
+==================
+
+The tree builder had no buffer list. Its inference took ``sg13g2_buf_16`` for the root, the sinks and its
+characterization (CTS-0050 to CTS-0052), so that a lane entry's twelve flops behind their gate were clocked through
+three ``buf_16``, with 17.0 fF on each input. The plan of the specification, Section 3.5, gives the builder
+``sg13g2_buf_4`` for roots and leaves and ``buf_4`` to ``buf_16`` for its segments, and sizes each buffer after the
+tree to the slew of its load.
+
+=============================================  ================  ================  ================  ================
+Tree on F19's placement                        F19               R1                R2                R3
+=============================================  ================  ================  ================  ================
+Root, sink buffer                              buf_16, buf_16    buf_16, buf_4     buf_4, buf_4      buf_4, buf_4
+Sizing after the tree (slow corner)            none              none              0.12 ns           0.12 ns at clock
+                                                                                                     pins, 0.25 ns on
+                                                                                                     trunks
+Buffers upsized                                -                 -                 495               453
+Gated tree buffers, ``buf_16``                 2,459             1,764             111               102
+Cell power, full load, typical (mW)            19.64             17.25             15.79             15.84
+=============================================  ================  ================  ================  ================
+
+Power here comes from ``scripts/check_power.sh`` on the tree database with placement parasitics, at the typical
+corner, for the full-load window of the bench. F19's and R3's figures are from their tree databases after hold
+repair, F19's with 8,579 delay cells (0.89 mW). R1 and R2 are before hold repair, with the 607 delay cells of the
+fixed chains and the post-tree patches (0.44 mW).
+
+3. Post-tree Patches
+====================
+
+Every patch of ``flow/post_cts.tcl`` was measured on the new tree before it is applied (R2's tree without sizing,
+slow corner, placement parasitics). Each is still needed, so each is kept.
+
+=====================================  ==========================================================================
+Patch                                  Measured on the new tree
+=====================================  ==========================================================================
+Enable register clock delay            enable registers at 1.96 to 2.10 ns against a mean register arrival of 5.66 ns
+Reset synchronizer clock delay         last stage at 1.97 ns, on the root branch like the enable registers
+Forwarded clock registers              ``lnk_clk`` and ``pix_sclk`` registers at 1.99 ns, the lane pin registers at
+                                       about 6.2 ns
+Ring root delay                        ``ring_clk`` registers at 2.60 to 3.13 ns
+``div2_clk`` root delay                ``div2_clk`` registers at 3.64 to 3.77 ns, ``div4_clk`` ones at 6.22 ns mean
+Gate output buffers                    3 gates over 0.25 ns (R3), against 6 in F19
+Local clock pin buffers                194 clock pins over 0.12 ns after sizing (R3)
+Macro clock buffers                    structural: ``A_BIST_CLK`` is not a sink of the tree builder
+Fanout splits                          6 clock nets over a fanout of 8 (R3)
+Port balance                           8 chains for early port registers (R3)
+=====================================  ==========================================================================
+
+The fixed delay chains behind the input pads and ahead of the output pads serve scan shift and the forwarded clocks,
+which the flow does not judge; they are kept and measured at sign-off.
+
+4. Hold Repair Margin
+=====================
+
+The pre-route margin was derived from F19 by timing each endpoint on its tree database with placement parasitics
+and on its routed database with the extracted parasitics of the same corner, one corner a session. The loss is the
+estimated slack less the extracted one. The table below gives it at the fast corner in the functional mode for
+endpoints within 0.35 ns of the limit.
+
+=====================  ==========  ==========  ==========  ==========
+Class                  Endpoints   95th pct.   99th pct.   Maximum
+=====================  ==========  ==========  ==========  ==========
+Scan input             681         0.088 ns    0.177 ns    0.202 ns
+Register data input    2,373       0.069 ns    0.163 ns    0.292 ns
+Macro input            100         0.163 ns    0.191 ns    0.202 ns
+Reset removal          7           0.061 ns    0.067 ns    0.068 ns
+Clock gate enable      229         0.027 ns    0.042 ns    0.069 ns
+=====================  ==========  ==========  ==========  ==========
+
+About three fifths of the largest losses are skew that routing changes, so no pre-route margin covers them all, and
+the post-route ECO repairs them with the extracted parasitics. F19's tree database was repaired again at each
+margin, and F19's loss was subtracted from each endpoint's new slack:
+
+=============  ==========  ====================  ==========================
+Margin         Cells       Predicted misses      Below 0.1 ns after routing
+=============  ==========  ====================  ==========================
+0              497         81                    312
+0.05 ns        622         28                    197
+0.10 ns        762         17                    112
+0.15 ns        1,023       7                     71
+0.25 ns        7,981       1                     14
+=============  ==========  ====================  ==========================
+
+About 6,000 scan hops inside one branch hold by 0.15 to 0.25 ns at the fast corner, so the cell count rises
+steeply above 0.15 ns. At 0.10 ns the repair covers the 95th percentile of register losses and leaves about 112
+endpoints to the ECO, whose hold steps took 42 s of repair in F19 before their routing. The margin is 0.10 ns from
+R2 on. Holding ``test_scan_en`` at 0 in the functional hold session changed nothing, since the kit's hold checks
+on ``SCD`` and ``D`` do not depend on the scan enable.
+
+=============================================  ==========  ==========  ==========
+Delay cells of the tree step                   F19         R2          R3
+=============================================  ==========  ==========  ==========
+Functional session (fast corner)               7,777       702         725
+Shift session (slow and fast corners)          204         116         130
+=============================================  ==========  ==========  ==========
+
+5. Scan Order
+=============
+
+After the tree, each chain keeps its flops and its first and last flop, and is reordered so that the flops of one
+clock gate subtree follow each other, leaf by leaf (``flow/scan_order.tcl``). On R3 the hops between leaves fell
+from 3,338 to 1,982 and the scan wire estimate from 525 to 407 mm:
+
+=====  ==========  ==========  ==============  ==============
+Chain  Hops        Hops        Wire (mm)       Wire (mm)
+       before      after       before          after
+=====  ==========  ==========  ==============  ==============
+0      353         212         71.8            53.3
+1      412         269         78.6            59.5
+2      442         278         58.3            47.2
+3      402         225         66.6            51.6
+4      439         258         70.6            54.7
+5      460         258         63.4            49.9
+6      436         260         57.4            44.8
+7      394         222         58.4            45.5
+=====  ==========  ==========  ==============  ==============
+
+The order does not reduce hold cells. F19's tree is balanced: a hop inside a leaf holds by 0.19 ns at the median
+at the fast corner, and hops between leaves of one subtree have under 50 ps of skew nine times in ten. On a copy of
+F19's tree database, ordering by leaf position alone put neighbouring leaves of different gates next to each other
+and raised the shift-mode misses from 74 to 219, so the order groups leaves by their gate first (76 misses).
+
+6. Tie Cells
+============
+
+The floorplan's ``repair_tie_fanout`` gives every tied pin a tie cell. After global placement each tie-high or
+tie-low pin now joins a group of up to eight pins (Liberty's fanout limit) within an 80 um half-perimeter, with one
+tie cell at the group's centre (``flow/tie_share.tcl``). The kit sets no limit on the tie outputs but the library's
+fanout of 8 and 0.3 pF, and a shared net still puts no gate on a supply rail. On F19's placement:
+
+=============  ==========  ================  ==========================
+Span           Tie cells   Pins a cell       Longest net after
+                                             legalization
+=============  ==========  ================  ==========================
+none           7,426       1.00              -
+40 um          1,813       4.10              93 um
+80 um          1,019       7.29              130 um
+100 um         972         7.65              168 um
+=============  ==========  ================  ==========================
+
+The target of one tie cell per eight tied pins cannot be met: the 7,425 tie-high pins need at least 929 cells at a
+fanout of 8, and the one tie-low pin one more, 930 against 928.25. Chunking the pins along a space-filling curve
+reaches 929 tie-high cells only with nets of up to 1.5 mm, so the 80 um span stands, at 7.29 pins a cell.
+
+7. Closing Run F20
+==================
+
+F20 is ``make signoff NUM_CORES=8`` from a clean checkout of commit ``333918a`` with an empty HOME. It is in progress.
