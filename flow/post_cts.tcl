@@ -30,7 +30,7 @@ proc clock_trunk {loads} {
 }
 
 set upsized 0
-foreach round {1 2 3} {
+foreach round {1 2 3 4 5} {
   estimate_parasitics -placement
   set changed 0
   foreach cell [get_cells clkbuf_*] {
@@ -54,6 +54,10 @@ foreach round {1 2 3} {
     break
   }
 }
+
+# The resizer's incremental parasitics are stale after replace_cell, and the
+# next insert_buffer stopped on them (EST-0104).
+estimate_parasitics -placement
 utl::info FLW 944 "$upsized clock buffers upsized."
 
 # The unit enable registers in roc_clocks sit on the ungated root branch,
