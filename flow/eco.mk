@@ -3,13 +3,13 @@
 # ============================================================================
 
 # Slew, capacitance and setup at the slow corner, then functional hold at
-# the fast corner, scan-shift hold at both corners and functional hold at
-# the slow corner, each session on the database and parasitics of the one
-# before (flow/eco.tcl); a session of its own extracts the flow's database
-# first. The flow's routed database is kept as 5_route_flow.odb, and
-# 5_route.odb becomes the ECO's, which the finish stage reads. The MBIST
-# mode holds A_BIST_EN by case analysis and adds no path to the functional
-# one, so it needs no step.
+# the fast corner, scan-shift hold at both corners, functional hold at the
+# slow corner and slew and capacitance again, each session on the database
+# and parasitics of the one before (flow/eco.tcl); a session of its own
+# extracts the flow's database first. The flow's routed database is kept
+# as 5_route_flow.odb, and 5_route.odb becomes the ECO's, which the finish
+# stage reads. The MBIST mode holds A_BIST_EN by case analysis and adds no
+# path to the functional one, so it needs no step.
 
 # Setup repair sees its own changes through placement estimates. On run
 # F17's database it stopped at +0.10 ns in its own view, and read from
@@ -23,6 +23,13 @@ ROC_ECO_DRIVER_SLEW  ?= 0.8
 # from extraction: on run F12's database, with a hold margin of 0.05 ns,
 # an endpoint that the repair left at +0.05 ns read -0.05 ns once routed.
 ROC_ECO_HOLD_MARGIN  ?= 0.1
+
+# The last step mends the drivers of pins that miss their slew or
+# capacitance limit on the extraction of the hold steps' result. On run R4
+# the setup step left a macro enable at 0.61 ns of slew (limit 0.60) and a
+# buffer at 0.34 pF (limit 0.30), on nets that it had changed and judged by
+# their placement estimate.
+
 ROC_ECO_SETUP_PASSES ?= 5
 
 ECO_WORK := $(REPORTS)/eco
@@ -32,7 +39,7 @@ ECO_ENV  := ROC_HOME=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             ECO_SETUP_PASSES=$(ROC_ECO_SETUP_PASSES) ECO_DRIVER_SLEW=$(ROC_ECO_DRIVER_SLEW) \
             ECO_WORK=$(ECO_WORK) \
             FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
-ECO_STEPS := 5_5_eco_setup 5_6_eco_hold 5_7_eco_scan_hold 5_8_eco_slow_hold
+ECO_STEPS := 5_5_eco_setup 5_6_eco_hold 5_7_eco_scan_hold 5_8_eco_slow_hold 5_9_eco_electrical
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_route_eco.done
@@ -67,6 +74,11 @@ $(RESULTS)/5_route_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl
 	  ECO_IN=$(RESULTS)/5_7_eco_scan_hold.odb ECO_OUT=$(RESULTS)/5_8_eco_slow_hold.odb \
 	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_8_eco_slow_hold.log 2>&1 || \
 	  { tail -5 $(LOGS)/5_8_eco_slow_hold.log; exit 1; }
+	env $(ECO_ENV) ECO_STEP=electrical ECO_CORNERS=slow ECO_MARGIN=0 \
+	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_9_eco_electrical.rpt \
+	  ECO_IN=$(RESULTS)/5_8_eco_slow_hold.odb ECO_OUT=$(RESULTS)/5_9_eco_electrical.odb \
+	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_9_eco_electrical.log 2>&1 || \
+	  { tail -5 $(LOGS)/5_9_eco_electrical.log; exit 1; }
 	for step in $(ECO_STEPS); do \
 	  grep -Eq '^(drc_violations +0|route_skipped +1)$$' $(REPORTS)/$$step.rpt && \
 	  grep -Eq '^antenna_violations +0$$' $(REPORTS)/$$step.rpt || \
@@ -74,5 +86,5 @@ $(RESULTS)/5_route_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl
 	done
 	grep -E '^(setup_wns|hold_wns|slew_pins|cap_pins|cells_added|drc_violations|route_skipped|runtime_total)' \
 	  $(foreach step,$(ECO_STEPS),$(REPORTS)/$(step).rpt)
-	cp $(RESULTS)/5_8_eco_slow_hold.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_9_eco_electrical.odb $(RESULTS)/5_route.odb
 	touch $@

@@ -246,12 +246,76 @@ proc refresh_parasitics {} {
   report_tns
 }
 
+# A driver takes the next drive strength of its family, or where there is
+# none, a buffer beside it for its whole net.
+proc mend_drivers {names prefix} {
+  set dont_use [concat sg13g2_IOPad* $::env(ECO_DONT_USE)]
+  set index 0
+  foreach name $names {
+    set pin    [get_pins [string map {[ \\[ ] \\]} $name]]
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set stronger {}
+    if {[regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+      foreach candidate {2 4 8 16} {
+        set lib_cell ${family}_$candidate
+        set usable [expr {$candidate > $strength && [llength [get_lib_cells -quiet */$lib_cell]] > 0}]
+        foreach pattern $dont_use {
+          if {[string match $pattern $lib_cell]} {
+            set usable 0
+          }
+        }
+        if {$usable} {
+          set stronger $lib_cell
+          break
+        }
+      }
+    }
+    if {$stronger ne ""} {
+      replace_cell $cell $stronger
+      puts "ECO driver $name $master -> $stronger"
+    } else {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_$index
+      puts "ECO driver $name $master buffered, [llength $loads] loads"
+      incr index
+    }
+  }
+}
+
 set margin $::env(ECO_MARGIN)
 if {$step eq "hold"} {
   foreach round {1 2} {
     repair_timing -hold -hold_margin $margin -repair_tns 100 -verbose
     refresh_parasitics
   }
+} elseif {$step eq "electrical"} {
+  # Slew and capacitance on the extraction of the routed result. The
+  # resizer judges a net that it may change by its placement estimate, and
+  # on run R4 repair_design left a macro enable at 0.61 ns of slew (limit
+  # 0.60) and a buffer at 0.34 pF (limit 0.30). The driver of each pin
+  # that misses on the extraction is mended instead.
+  set drivers [dict create]
+  foreach kind {slew cap} {
+    set stream [open $work/${tag}_${kind}_before.rpt]
+    foreach line [split [read $stream] \n] {
+      if {![string match *(VIOLATED) $line] || [string match */pad [lindex $line 0]]} {
+        continue
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} [lindex $line 0]]]
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      dict set drivers [get_full_name $pin] 1
+    }
+    close $stream
+  }
+  mend_drivers [dict keys $drivers] eco_electrical
+  record electrical_drivers [dict size $drivers]
+  refresh_parasitics
 } else {
   # A pin under case analysis is a constant, which repair_design leaves
   # alone, so the test_mode pad drove its select nets with 1.9 ns of slew
@@ -288,41 +352,7 @@ if {$step eq "hold"} {
     }
   }
 
-  set dont_use [concat sg13g2_IOPad* $::env(ECO_DONT_USE)]
-  set driver_index 0
-  foreach name [dict keys $slow_drivers] {
-    set pin    [get_pins $name]
-    set cell   [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    set stronger {}
-    if {[regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
-      foreach candidate {2 4 8 16} {
-        set lib_cell ${family}_$candidate
-        set usable [expr {$candidate > $strength && [llength [get_lib_cells -quiet */$lib_cell]] > 0}]
-        foreach pattern $dont_use {
-          if {[string match $pattern $lib_cell]} {
-            set usable 0
-          }
-        }
-        if {$usable} {
-          set stronger $lib_cell
-          break
-        }
-      }
-    }
-    if {$stronger ne ""} {
-      replace_cell [get_full_name $cell] $stronger
-      puts "ECO driver $name $master -> $stronger"
-    } else {
-      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-      lassign [[sta::sta_to_db_inst $cell] getLocation] driver_x driver_y
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-        -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
-        -buffer_name eco_drive_$driver_index -net_name eco_drive_$driver_index
-      puts "ECO driver $name $master buffered, [llength $loads] loads"
-      incr driver_index
-    }
-  }
+  mend_drivers [dict keys $slow_drivers] eco_drive
   record slow_drivers [dict size $slow_drivers]
   refresh_parasitics
 }
