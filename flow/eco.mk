@@ -25,10 +25,10 @@ ROC_ECO_DRIVER_SLEW  ?= 0.8
 ROC_ECO_HOLD_MARGIN  ?= 0.1
 
 # The last step mends the drivers of pins that miss their slew or
-# capacitance limit on the extraction of the hold steps' result. On run R4
-# the setup step left a macro enable at 0.61 ns of slew (limit 0.60) and a
-# buffer at 0.34 pF (limit 0.30), on nets that it had changed and judged by
-# their placement estimate.
+# capacitance limit on the extraction of the hold steps' result. On run
+# F20 the setup step left a macro enable at 0.61 ns of slew (limit 0.60)
+# and a buffer at 0.34 pF (limit 0.30), on nets that it had changed and
+# judged by their placement estimate.
 
 ROC_ECO_SETUP_PASSES ?= 5
 

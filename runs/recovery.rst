@@ -190,4 +190,25 @@ reaches 929 tie-high cells only with nets of up to 1.5 mm, so the 80 um span sta
 7. Closing Run F20
 ==================
 
-F20 is ``make signoff NUM_CORES=8`` from a clean checkout of commit ``333918a`` with an empty HOME. It is in progress.
+F20 is ``make signoff NUM_CORES=8`` from a clean checkout with an empty HOME. It took three starts:
+
+1. At ``333918a`` the tree step stopped on EST-0104 at the first ``insert_buffer`` after the clock buffer sizing,
+   whose last round had still resized buffers and left the resizer's parasitics stale. ``b8f67b7`` estimates them
+   again after the loop, which now runs until a round changes nothing.
+2. A new clean checkout at ``b8f67b7`` ran synthesis, placement, the tree and routing, and the ECO's setup and
+   functional hold steps. The setup step left one slew and one capacitance miss at the slow corner, on nets that
+   it had changed and judged by placement estimates:
+
+   .. code-block:: text
+
+      u_core/u_frame_buf/g_macro[2].u_sram/u_macro/A_REN    0.60    0.61   -0.02 (VIOLATED)
+      fanout16262/X                                          0.30    0.34   -0.04 (VIOLATED)
+
+   ``repair_design`` in a session of its own on the extraction of that database left both (run R4), because the
+   resizer judges a net that it may change by its placement estimate. Mending the driver of each pin that misses
+   on the extraction (``nor2_1`` to ``nor2_2``, ``buf_1`` to ``buf_2``) cleared both, with no routing or antenna
+   violation, in 4.6 minutes (run R5).
+3. The run was stopped in its scan-shift hold step, the checkout was moved to ``9f1e3a9``, which adds that step as
+   the ECO's last (``5_9_eco_electrical``), and ``make signoff`` was started again in the same checkout. It reused
+   synthesis, placement, the tree and routing, whose inputs are the same at both commits, and ran the ECO, the
+   final database, the chip GDS, the project's checks and ``signoff``.

@@ -5,14 +5,15 @@
 # Usage: openroad -no_init -exit tests/cases/sram_clock_bad.tcl
 # Environment: as for scripts/report_sram_clock.tcl. The functional SDC is
 # read as usual, then two macro clock pins take an ideal latency. A_CLK of
-# frame-buffer macro 2 at 3.0 ns comes 1.0 to 1.4 ns later than the tree
-# brings it at the slow corner, which takes its lead below 0.9 ns. A_BIST_CLK
-# of gain bank 3 at 5.0 ns makes its BIST inputs miss hold.
+# frame-buffer macro 2 at 5.0 ns comes about 2 ns later than the tree brings
+# it at the slow corner (2.4 to 3.0 ns in run F20, 1.8 to 2.5 ns in run
+# F19), which takes its lead below 0.9 ns. A_BIST_CLK of gain bank 3 at
+# 5.0 ns makes its BIST inputs miss hold.
 # The dead-time macro's clock pins are moved, in memory only, onto the gated
 # clock of a dead-time table register, which puts them off their own branch.
 
 set late_clock_pins {
-  {u_core/u_frame_buf/g_macro\[2\].u_sram/u_macro/A_CLK}      3.0
+  {u_core/u_frame_buf/g_macro\[2\].u_sram/u_macro/A_CLK}      5.0
   {u_core/u_gain_table/g_bank\[3\].u_sram/u_macro/A_BIST_CLK} 5.0
 }
 
