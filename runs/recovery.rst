@@ -212,3 +212,154 @@ F20 is ``make signoff NUM_CORES=8`` from a clean checkout with an empty HOME. It
    the ECO's last (``5_9_eco_electrical``), and ``make signoff`` was started again in the same checkout. It reused
    synthesis, placement, the tree and routing, whose inputs are the same at both commits, and ran the ECO, the
    final database, the chip GDS, the project's checks and ``signoff``.
+
+The second ``make signoff`` took 2 hours 5 minutes, and the first part of the run 58 minutes. ``signoff`` ended in:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 1129 s
+   PASS  clocks       27 of 27 items passed, 1126 s
+   PASS  electrical   28 of 28 items passed, 823 s
+   PASS  lvs          25 of 25 items passed, 2632 s
+   FAIL  drc          3 of 4 items passed, 3612 s
+           fail rule/AFil.g2: 1 of '5.6. AFil.g2: Min. Activ coverage ratio for any 800.0 x 800.0 um2 chip area [%]:
+           25.00.' at (800.00, 2800.00) in roc_chip
+   SIGNOFF FAIL roc_chip (not signed off): 26 passed; failed: drc; open: routing; not applicable: lock, frozen,
+   rebuilt, levels, faults, record
+
+Every item passed but two: the ``top_layer`` tool row, open as in F19, and one density window of the kit's
+Activ rule, which holds 24.84% Activ (158,971 um2 of the 640,000 um2 window from (400, 2400) to (1200, 3200) um,
+1,029 um2 short of 25%). F20 has 13,541 fewer standard cells than F19, and the chip fill keeps Activ fill 1.6 um
+away from every cell with front-end layers, the filler cells among them, so the rows that fillers now take hold no
+Activ. In F20's layout picture (``runs/roc_chip_route_f20.png``) that window covers the north-west corner of the core
+above the lane logic, where the rows hold almost no logic cells. The cause was not confirmed by a measurement of the
+window in both runs, and no fix was run.
+The recorded figures are in ``runs/signoff_f20.csv`` (``signoff run --record`` of F20; ``runs/signoff.csv`` keeps
+release 1.0's).
+
+Of the project's own checks, four-state, scan flush, power, TopMetal2 spacing and signal layers passed. The SRAM
+clock check passed on the design (lead 1.18 to 1.87 ns slow and 0.42 to 0.89 ns fast, macro input hold +0.51 ns slow
+and +0.09 ns fast), but its self-test failed: the planted clock latency of 3.0 ns on frame macro 2 no longer came
+after the new tree's 2.4 to 3.0 ns, so that macro did not fail. ``d7258b9`` plants 5.0 ns, and
+``make sram-clock-check`` at that commit on F20's final database passed, with the planted macro failing by -1.07 ns.
+The ``make signoff`` target of F20 therefore failed on that self-test and on DRC.
+
+=================================  ==============================  ==============================
+Sign-off figure                    F19                             F20
+=================================  ==============================  ==============================
+Setup slack, slow                  +0.130 ns                       +0.441 ns
+Setup slack, typical               +3.925 ns                       +3.977 ns
+Setup slack, fast                  +5.877 ns                       +5.877 ns
+Hold slack, slow                   +0.254 ns                       +0.224 ns
+Hold slack, typical                +0.179 ns                       +0.145 ns
+Hold slack, fast                   +0.103 ns                       +0.056 ns
+Setup and hold TNS                 0 at every corner               0 at every corner
+Leaf clock slew, typical           106 ps                          115 ps
+Routed wire length                 4,338,989 um                    4,119,120 um
+Cell area (``cell_area_um2``)      1,108,426 um2                   875,876 um2
+DRC                                3 of 3                          3 of 4 (AFil.g2, one window)
+=================================  ==============================  ==============================
+
+The slack figures are the worst over the ``func``, ``scan_shift`` and ``mbist`` modes.
+
+8. F20 Against F19
+==================
+
+The tables below compare the final databases of F19 (release 1.0) and F20. The clock and cell figures come from
+``make tree-report`` with each run's extracted parasitics of its last ECO step (``runs/tree_report_f19.txt`` and
+``runs/tree_report_f20.txt``, which also give the clock cells of every level), the power from ``make power-check``
+and the slack and wire length from ``signoff``.
+
+Clock cells by clock, with the Liberty input capacitance at the typical corner of their clock inputs (dummy loads are
+the tree builder's balance cells, whose outputs are open):
+
+==========  ===================  ===================  ===================  ===================  ==============
+Clock       Buffers, F19 / F20   Delay cells          Clock gates          Dummy loads          Depth
+==========  ===================  ===================  ===================  ===================  ==============
+core_clk    1,095 / 1,085        43 / 46              68 / 68              177 / 170            5-17 / 5-17
+div2_clk    34 / 35              2 / 2                3 / 3                7 / 7                9 / 9-10
+div4_clk    1,665 / 1,671        6 / 9                419 / 419            75 / 78              6-23 / 5-21
+ring_clk    22 / 22              6 / 9                1 / 1                5 / 6                7-11 / 7-12
+All         2,816 / 2,813        57 / 66              491 / 491            264 / 261            -
+==========  ===================  ===================  ===================  ===================  ==============
+
+=============================================  ==============  ==============
+Clock buffers by master                        F19             F20
+=============================================  ==============  ==============
+``sg13g2_buf_4``                               219             2,115
+``sg13g2_buf_8``                               14              565
+``sg13g2_buf_16``                              2,583           133
+Input capacitance of the clock cells           49,980 fF       19,208 fF
+=============================================  ==============  ==============
+
+The count of buffers hardly changed: at a fanout of 8, a gated tree of twelve flops still needs a root and two
+leaves. Their size did, and with it the load on every level above.
+
+Clock arrival at the register clock pins, from the clock edge at the chip port, propagated and without OCV derates
+(ns). Skew is the maximum less the minimum over all registers of a clock, including the intended differences
+between gated branches and the delayed port registers:
+
+==========  ===================================  ===================================
+Clock       Slow, F19: min / max / mean, skew    Slow, F20: min / max / mean, skew
+==========  ===================================  ===================================
+core_clk    1.52 / 4.53 / 3.41, 3.01             1.96 / 5.53 / 4.18, 3.57
+div2_clk    4.03 / 4.16 / 4.12, 0.13             4.65 / 4.80 / 4.76, 0.16
+div4_clk    2.97 / 4.98 / 4.62, 2.00             3.50 / 6.07 / 5.58, 2.57
+ring_clk    2.69 / 4.02 / 3.06, 1.33             2.90 / 4.87 / 3.36, 1.97
+==========  ===================================  ===================================
+
+==========  ===================================  ===================================
+Clock       Fast, F19: min / max / mean, skew    Fast, F20: min / max / mean, skew
+==========  ===================================  ===================================
+core_clk    0.68 / 2.11 / 1.53, 1.43             0.90 / 2.40 / 1.83, 1.51
+div2_clk    1.76 / 1.81 / 1.80, 0.06             2.03 / 2.09 / 2.07, 0.06
+div4_clk    1.32 / 2.25 / 2.06, 0.93             1.54 / 2.61 / 2.42, 1.06
+ring_clk    1.15 / 1.72 / 1.32, 0.57             1.26 / 2.09 / 1.45, 0.83
+==========  ===================================  ===================================
+
+The smaller buffers add about 1 ns of insertion delay at the slow corner, and the port balance of the
+specification, Section 3.5, follows the new mean (4.93 ns in F20's tree step against 4.63 ns in F19's).
+
+Delay cells on signal nets by class, and tie cells:
+
+=====================================  ==========  ==========
+Class                                  F19         F20
+=====================================  ==========  ==========
+Scan input (``SCD``)                   6,299       239
+Logic toward a data input              1,339       581
+Register data input (``D``)            332         175
+Macro BIST address                     10          8
+Register reset                         1           1
+Input pad chains (fixed)               280         280
+Output pad chains (fixed)              261         261
+All                                    8,522       1,545
+Tie cells                              7,426       1,019
+Scan hops between leaves               3,418       2,117
+Standard cells                         58,783      45,242
+=====================================  ==========  ==========
+
+Standard-cell power of the three workloads (mW), from the final netlist and SPEF:
+
+==========  ===================  ===================  ===================  ===================
+Workload    Typical, F19         Typical, F20         Slow, F19            Slow, F20
+==========  ===================  ===================  ===================  ===================
+Full load   20.09 (clock 10.38)  16.41 (clock 7.02)   16.49 (clock 8.15)   13.59 (clock 5.52)
+Idle        2.03, 10.1%          1.85, 11.3%          1.67, 10.1%          1.51, 11.1%
+Partial     10.66, 53.0%         8.75, 53.3%          8.75, 53.1%          7.24, 53.3%
+==========  ===================  ===================  ===================  ===================
+
+Full-load standard-cell power at the typical corner fell by 18.3%, short of the 20% that this work aimed at
+(16.07 mW). Of F20's 16.41 mW, the flip-flops take 6.29 mW, mostly the internal power of their clock pins, which the
+RTL's clock gating sets, and the clock buffers 5.82 mW. Two further tree trials on F20's placement were judged at the
+tree stage, where F20 itself read 15.85 mW with placement parasitics (3.5% below its final figure):
+
+================================================  ======================  ==================================
+Trial on F20's placement                          Cell power, tree stage  Note
+================================================  ======================  ==================================
+F20 (trunk slew 0.25 ns, buffers every 200 um)    15.85 mW                final 16.41 mW
+R6: trunk slew 0.35 ns                            15.85 mW                405 buffers upsized against 407
+R7: root wires buffered every 400 um              15.39 mW                routed in R7, below
+================================================  ======================  ==================================
+
+R6 changed nothing, because the buffers that take ``buf_16`` drive the clock pins of the 491 clock gates, which are
+held to 0.12 ns like the registers. R7 halves the buffers on the root wires.

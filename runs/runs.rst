@@ -65,6 +65,13 @@ R1     F19's placement, tree builder given a buffer list   tree        +0.46    
 R2     R1 with ``buf_4`` roots, clock buffers sized to     tree        +0.80     -          -      -         -    -       recovery.rst
        their load, hold margin 0.10 ns
 R3     R2 with scan order by leaf, 0.25 ns trunk slew      tree        +0.66     -          -      -         -    -       recovery.rst
+R4     ``repair_design`` on F20's extraction (ECO trial)   ECO route   +0.435    0          -      -         0    -       recovery.rst
+R5     drivers of extracted slew and capacitance misses    ECO route   +0.438    0          -      -         0    -       recovery.rst
+       mended (ECO trial on F20's database)
+F20    ``make signoff`` at ``b8f67b7`` / ``9f1e3a9``       sign-off    +0.441    0          0      0         1    -       recovery.rst
+       (release 1.1 flow, clean checkout)
+R6     F20's placement, 0.35 ns trunk slew                 tree        +0.80     -          -      -         -    -       recovery.rst
+R7     F20's placement, root wires buffered every 400 um   tree        +0.69     -          -      -         -    -       recovery.rst
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
@@ -72,6 +79,6 @@ that the figure was not measured in that run. The tree runs T1 and T2 give slack
 and their hold misses are described in the record. The DRC column of F1 to F3 and F6 to F8 is the detailed router's
 own count at the end of routing; for F4 and F10 it is the number of markers that sign-off's decks counted. F5's
 and F10's areas are from the floorplan check on their placed databases (F10's from the CI run of the same commit).
-F5's and R1 to R3's figures are from their tree step (slow corner alone, placement parasitics), and F9 stopped in global routing
+F5's and R1 to R3's, R6's and R7's figures are from their tree step (slow corner alone, placement parasitics), and F9 stopped in global routing
 (GRT-0183), which the next commit fixed. F2's area is from the final database; F1's was not measured after
 placement (53.4%).

@@ -31,12 +31,37 @@ SIGNOFF OPEN: 27 checks passed, DRC (3 of 3) and LVS (25 of 25) among them, and 
 Every project check passed. Figures below are F19's unless a row names another run (`runs/closure.rst`, Section 9;
 `runs/runs.rst`; `runs/power.rst`).
 
-Release 1.1 recovers cells and clock power on the same RTL, outline, floorplan, limits and pad ring. Its flow
-builds the clock tree from a cell plan by level (specification Section 3.5), shares tie cells among nearby pins,
-orders each scan chain by clock leaf after the tree, and repairs hold before routing at a margin of 0.10 ns, leaving
-the rest to the post-route ECO, which now also repairs functional hold at the slow corner. Its closing run is not
-finished yet, so every figure below is still release 1.0's (run F19), and release 1.0 stays buildable from commit
-`828a1bd`. `runs/recovery.rst` records the trials.
+Release 1.1, which recovers cells and clock power on the same RTL, outline, floorplan, limits and pad ring, is not
+declared yet. Its flow builds the clock tree from a cell plan by level (specification Section 3.5), shares tie
+cells among nearby pins, orders each scan chain by clock leaf after the tree, repairs hold before routing at a
+margin of 0.10 ns and leaves the rest to the post-route ECO, which now also repairs functional hold at the slow
+corner and mends the drivers of slew and capacitance misses on the extraction. Its closing run F20
+(`runs/recovery.rst`, Section 7) is `make signoff` from a clean checkout, started at `b8f67b7` and moved to
+`9f1e3a9` before its ECO stage, which that commit adds a step to. It ended in SIGNOFF FAIL: every item passed
+(setup +0.441 ns and hold +0.056 ns worst, clocks, electrical, LVS, IR, antennas) except the `top_layer` tool row
+and one 800 um density window of the kit's Activ rule AFil.g2, at 24.84% against 25%. The target also failed the
+SRAM clock check's self-test, whose planted fault the new tree had outgrown; `d7258b9` fixes the test case, and the
+check then passed on F20's database. No release run was made on F20. Release 1.0 therefore stays the release, and
+every figure below is release 1.0's (run F19) unless a row names F20. Release 1.0 is rebuilt by `make signoff` at
+`a6a4108`, its last commit, which reproduced F19; the head of this branch builds the 1.1 flow.
+
+The targets of the recovery, measured on F20's final database against F19's, are listed below.
+
+| Target | Aim | F19 | F20 | Met |
+|---|---|---|---|---|
+| Full-load standard-cell power, typical corner (1.20 V, 25 C) | at least 20% below F19 | 20.09 mW (clock 10.38) | 16.41 mW (clock 7.02), 18.3% below | no |
+| Full-load standard-cell power, slow corner (1.08 V, 125 C) | reported | 16.49 mW | 13.59 mW | - |
+| Idle and partial load, typical corner | at most 15% and 60% of full load | 10.1%, 53.0% | 11.3%, 53.3% | yes |
+| Hold delay cells on signal nets | at most 2,000 | 8,522 | 1,545 | yes |
+| Tie cells | at most one per eight tied pins (928) | 7,426 | 1,019 (7.29 pins a cell) | no |
+| Clock buffers `buf_16` / `buf_8` / `buf_4` | by plan | 2,583 / 14 / 219 | 133 / 565 / 2,115 | - |
+| Standard cells, `cell_area_um2` | reported | 58,783, 1,108,426 um2 | 45,242, 875,876 um2 | - |
+| Sign-off items as in F19 | every item but `top_layer` | met | all but one AFil.g2 window | no |
+
+The tie target cannot be met at Liberty's fanout of 8: the 7,425 tie-high pins need at least 929 cells and the one
+tie-low pin one more. A trial with root clock wires buffered every 400 um instead of 200 um (R7) read 15.39 mW at the
+tree stage, where F20 read 15.85 mW, which would bring the power target within reach; it has not been through
+sign-off.
 
 Closed in F19: setup and hold in every mode at every corner; slew, capacitance and fanout; every clock check (port
 skew of every clock and of scan shift, leaf clock slew, SRAM clock slew); recovery and removal; crossings;
@@ -107,7 +132,7 @@ Open:
 | `doc/` | specification, interface, constraints, design review and integration notes with the generated pad list (reStructuredText) |
 | `constraints/` | SDC for the modes `func`, `scan_shift` and `mbist`, and the flow's own SDC |
 | `flow/` | OpenROAD-flow-scripts configuration, Tcl hooks, ECO, seal ring and fill |
-| `scripts/` | the project's own checks (floorplan, scan, clock gating, four-state, power, SRAM clock, TopMetal2) |
+| `scripts/` | the project's own checks (floorplan, scan, clock gating, four-state, power, SRAM clock, TopMetal2) and the clock tree report |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records and the layout pictures |
 | `tests/cases/` | inputs written for the project's own tests |
