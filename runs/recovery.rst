@@ -229,11 +229,13 @@ The second ``make signoff`` took 2 hours 5 minutes, and the first part of the ru
 
 Every item passed but two: the ``top_layer`` tool row, open as in F19, and one density window of the kit's
 Activ rule, which holds 24.84% Activ (158,971 um2 of the 640,000 um2 window from (400, 2400) to (1200, 3200) um,
-1,029 um2 short of 25%). F20 has 13,541 fewer standard cells than F19, and the chip fill keeps Activ fill 1.6 um
-away from every cell with front-end layers, the filler cells among them, so the rows that fillers now take hold no
-Activ. In F20's layout picture (``runs/roc_chip_route_f20.png``) that window covers the north-west corner of the core
+1,029 um2 short of 25%). F20 has 13,541 fewer standard cells than F19. Rows without logic are taken by filler
+cells, whose own Activ is small, and the chip fill keeps its Activ fill 1.6 um away from every cell with front-end
+layers, the fillers among them, so no Activ fill goes into the rows. In F20's layout picture (``runs/roc_chip_route_f20.png``) that window covers the north-west corner of the core
 above the lane logic, where the rows hold almost no logic cells. The cause was not confirmed by a measurement of the
-window in both runs, and no fix was run.
+window in both runs, and no fix was run. Decap cells, which carry much more Activ than fillers, in the empty rows
+before detailed routing (where the kit's Metal1 rules stay clean) would raise that window without touching the chip
+fill.
 The recorded figures are in ``runs/signoff_f20.csv`` (``signoff run --record`` of F20; ``runs/signoff.csv`` keeps
 release 1.0's).
 
@@ -358,8 +360,14 @@ Trial on F20's placement                          Cell power, tree stage  Note
 ================================================  ======================  ==================================
 F20 (trunk slew 0.25 ns, buffers every 200 um)    15.85 mW                final 16.41 mW
 R6: trunk slew 0.35 ns                            15.85 mW                405 buffers upsized against 407
-R7: root wires buffered every 400 um              15.39 mW                routed in R7, below
+R7: root wires buffered every 400 um              15.39 mW                15.86 mW routed, below
 ================================================  ======================  ==================================
 
 R6 changed nothing, because the buffers that take ``buf_16`` drive the clock pins of the 491 clock gates, which are
-held to 0.12 ns like the registers. R7 halves the buffers on the root wires.
+held to 0.12 ns like the registers. R7 halves the buffers on the root wires. It was routed with F20's flow and taken
+through the ECO's setup step (setup -1.752 ns before it and +0.664 ns after it at the slow corner with the flow's
+extraction, no slew or capacitance miss, no routing violation), and stopped there for want of time. With the
+extraction of that step, ``scripts/check_power.sh`` gives 15.86 mW of full-load standard-cell power at the typical
+corner (clock 6.46 mW), 21.0% below F19, with idle at 11.2% and partial load at 53.2%. The ECO's hold steps, which
+added 186 delay cells in F20, were not run, and R7 has had no ``signoff`` run, so it is the next closing run's
+setting, not a result.

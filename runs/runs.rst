@@ -71,7 +71,8 @@ R5     drivers of extracted slew and capacitance misses    ECO route   +0.438   
 F20    ``make signoff`` at ``b8f67b7`` / ``9f1e3a9``       sign-off    +0.441    0          0      0         1    -       recovery.rst
        (release 1.1 flow, clean checkout)
 R6     F20's placement, 0.35 ns trunk slew                 tree        +0.80     -          -      -         -    -       recovery.rst
-R7     F20's placement, root wires buffered every 400 um   tree        +0.69     -          -      -         -    -       recovery.rst
+R7     F20's placement, root wires buffered every 400 um   ECO route   +0.664    0          -      0         0    -       recovery.rst
+       (ECO setup step only)
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
@@ -79,6 +80,7 @@ that the figure was not measured in that run. The tree runs T1 and T2 give slack
 and their hold misses are described in the record. The DRC column of F1 to F3 and F6 to F8 is the detailed router's
 own count at the end of routing; for F4 and F10 it is the number of markers that sign-off's decks counted. F5's
 and F10's areas are from the floorplan check on their placed databases (F10's from the CI run of the same commit).
-F5's and R1 to R3's, R6's and R7's figures are from their tree step (slow corner alone, placement parasitics), and F9 stopped in global routing
+F5's and R1 to R3's and R6's figures are from their tree step (slow corner alone, placement parasitics), R7's from
+the flow's extraction after its ECO setup step, and F9 stopped in global routing
 (GRT-0183), which the next commit fixed. F2's area is from the final database; F1's was not measured after
 placement (53.4%).

@@ -43,7 +43,7 @@ and one 800 um density window of the kit's Activ rule AFil.g2, at 24.84% against
 SRAM clock check's self-test, whose planted fault the new tree had outgrown; `d7258b9` fixes the test case, and the
 check then passed on F20's database. No release run was made on F20. Release 1.0 therefore stays the release, and
 every figure below is release 1.0's (run F19) unless a row names F20. Release 1.0 is rebuilt by `make signoff` at
-`a6a4108`, its last commit, which reproduced F19; the head of this branch builds the 1.1 flow.
+`a6a4108`, its last commit; the head of this branch builds the 1.1 flow.
 
 The targets of the recovery, measured on F20's final database against F19's, are listed below.
 
@@ -59,9 +59,9 @@ The targets of the recovery, measured on F20's final database against F19's, are
 | Sign-off items as in F19 | every item but `top_layer` | met | all but one AFil.g2 window | no |
 
 The tie target cannot be met at Liberty's fanout of 8: the 7,425 tie-high pins need at least 929 cells and the one
-tie-low pin one more. A trial with root clock wires buffered every 400 um instead of 200 um (R7) read 15.39 mW at the
-tree stage, where F20 read 15.85 mW, which would bring the power target within reach; it has not been through
-sign-off.
+tie-low pin one more. A trial with root clock wires buffered every 400 um instead of 200 um (R7), routed and taken through
+the ECO's setup step, reads 15.86 mW (21.0% below F19) with its extraction; it has had no hold steps and no
+`signoff` run, and the flow here still buffers every 200 um, as F20 did.
 
 Closed in F19: setup and hold in every mode at every corner; slew, capacitance and fanout; every clock check (port
 skew of every clock and of scan shift, leaf clock slew, SRAM clock slew); recovery and removal; crossings;
