@@ -141,7 +141,7 @@ the last feeds only the next. A shift takes 991 ``core_clk`` cycles at 40 ns.
 
 Every clock reaches its registers through a buffered tree below its pad or clock gate. Leaves hold eight clock pins
 at most (Liberty's fanout limit of 8 binds clock nets too) within a cluster of 50 um, and root wires are buffered
-every 200 um. The cells of each level follow from its load, with the slews below taken from the kit's Liberty at an
+every 400 um. The cells of each level follow from its load, with the slews below taken from the kit's Liberty at an
 input slew of 0.1 ns. The wire is 0.145 fF/um, the platform's clock estimate.
 
 =====================  ==========================================  ==========  ================  ================
@@ -151,8 +151,8 @@ Leaf                   8 clock pins of 2.9 fF, about 150 um of     buf_4       a
                        wire: about 45 fF
 Root of a gated tree   2 to 4 leaf inputs of 3.7 fF and up to      buf_4       up to 95 ps       up to 65 ps
                        200 um of wire: up to 45 fF
-Trunk                  up to 8 buffer inputs and 200 um of wire:   buf_4,      under 250 ps      under 160 ps
-                       60 to 250 fF                                buf_8,
+Trunk                  up to 8 buffer inputs and 400 um of wire:   buf_4,      under 250 ps      under 160 ps
+                       90 to 300 fF                                buf_8,
                                                                    buf_16
 =====================  ==========================================  ==========  ================  ================
 

@@ -145,9 +145,13 @@ export ROC_SETUP_MARGIN   = $(SETUP_SLACK_MARGIN)
 # ----------------------------------------------------------------------------
 
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
-# eight sinks at most and long root wires are buffered every 200 um.
+# eight sinks at most. Long root wires are buffered every 400 um: on run
+# F20's placement (trial R7) that gave 15.39 mW of full-load cell power at
+# the typical corner at the tree stage, against 15.85 mW at 200 um, with no
+# slew or capacitance miss after routing. The trunk buffers are sized to
+# their load after the tree is built (ROC_CLOCK_TRUNK_SLEW).
 export CTS_CLUSTER_SIZE     = 8
-export CTS_BUF_DISTANCE     = 200
+export CTS_BUF_DISTANCE     = 400
 
 # Leaf clusters stay within 50 um, since wider ones left leaf clock slews
 # of up to 391 ps at the typical corner (run F2, limit 150 ps).
@@ -157,7 +161,7 @@ export CTS_CLUSTER_DIAMETER = 50
 # pins of 2.9 fF and about 35 fF of wire, which sg13g2_buf_4 takes with a
 # slew of 117 ps at the slow corner. A gated tree's root sits next to its
 # clock gate and drives two to four leaves, and trunks drive the next level
-# over 200 um at most, so both start at sg13g2_buf_4 too and take sg13g2_buf_8
+# over 400 um at most, so both start at sg13g2_buf_4 too and take sg13g2_buf_8
 # where their load is larger. Without a list the tree builder takes
 # sg13g2_buf_16 at every level. CTS_ARGS replaces the settings above, so it
 # repeats them.
@@ -235,7 +239,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ----------------------------------------------------------------------------
 
 # Filler cells only, since decap cells added after routing break the
-# kit's Metal1 spacing rule next to the rails.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# kit's Metal1 spacing rule next to the rails. The chip fill keeps Activ
+# fill out of the rows, so the fillers give the rows their Activ: 24% of a
+# sg13g2_fill_1, 29% of a fill_2, 34% of a fill_4 and 37% of a fill_8
+# (the kit's GDS). With fill_1 and fill_2 alone, run F20's north-west
+# window (400,2400)-(1200,3200) um held 24.84% Activ against AFil.g2's 25%.
+# Its final database filled again with all four read 30.22% there, and
+# 30.22% was then the lowest window of the chip. Their Metal1 is the rails
+# alone, as in fill_1 and fill_2, and they hold no device.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export SKIP_REPORT_METRICS = 1

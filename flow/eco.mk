@@ -38,7 +38,7 @@ ECO_ENV  := ROC_HOME=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             ECO_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
             ECO_SETUP_PASSES=$(ROC_ECO_SETUP_PASSES) ECO_DRIVER_SLEW=$(ROC_ECO_DRIVER_SLEW) \
             ECO_WORK=$(ECO_WORK) \
-            FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
+            FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
 ECO_STEPS := 5_5_eco_setup 5_6_eco_hold 5_7_eco_scan_hold 5_8_eco_slow_hold 5_9_eco_electrical
 
 eco: route
