@@ -1,9 +1,10 @@
 =============================
-Power and IR Drop of Run F19
+Power and IR Drop of Run F21
 =============================
 
-The figures below come from ``make power-check`` on the final database and SPEF of run F19, the ``make signoff``
-run of ``runs/closure.rst``, Section 9. The check simulates the final netlist with three runs of the testbench (``workload``,
+The figures below come from ``make power-check`` on the final database and SPEF of run F21, the ``make signoff``
+run of release 1.1 (``runs/recovery.rst``, Section 10). Release 1.0's figures (run F19, ``runs/closure.rst``,
+Section 9) are given beside them where they differ. The check simulates the final netlist with three runs of the testbench (``workload``,
 ``idle`` and ``partial``), each of which passes on the netlist, and reads the activity of the run's own window into
 OpenSTA with the extracted parasitics. Every pin of the netlist carries activity and every routed net carries
 parasitics. Standard-cell power includes the clock network, which is also given on its own.
@@ -19,16 +20,19 @@ standard-cell power against that of full load at the same corner.
 Workload    Corner    Window (ns)      Total   Cells, all  Internal  Switching  Leakage  Clock   Macros  Pads    Cells /
                                                                                                                  full
 ==========  ========  ===============  ======  ==========  ========  =========  =======  ======  ======  ======  =======
-Full load   typical   253,651-743,453  63.74   20.09       13.36     6.71       0.018    10.38   18.59   25.06   100%
-Idle        typical   24,488-64,252    7.59    2.03        1.16      0.85       0.017    1.71    0.014   5.55    10.1%
-Partial     typical   104,512-601,562  33.70   10.66       7.11      3.53       0.018    5.98    8.78    14.26   53.0%
-Full load   slow      253,651-743,453  51.20   16.49       11.11     5.30       0.082    8.15    14.27   20.44   100%
-Idle        slow      24,488-64,252    6.26    1.67        0.91      0.68       0.080    1.36    0.067   4.52    10.1%
-Partial     slow      104,512-601,562  27.18   8.75        5.88      2.79       0.082    4.70    6.79    11.63   53.1%
+Full load   typical   253,651-743,453  59.53   15.88       9.90      5.97       0.012    6.46    18.59   25.06   100%
+Idle        typical   24,488-64,252    7.35    1.79        0.95      0.82       0.011    1.47    0.014   5.55    11.2%
+Partial     typical   104,512-601,562  31.50   8.46        5.29      3.15       0.012    3.92    8.78    14.26   53.2%
+Full load   slow      253,651-743,453  47.87   13.17       8.38      4.74       0.054    5.08    14.27   20.43   100%
+Idle        slow      24,488-64,252    6.04    1.45        0.74      0.66       0.051    1.16    0.067   4.52    11.0%
+Partial     slow      104,512-601,562  25.43   7.01        4.45      2.50       0.054    3.09    6.79    11.63   53.2%
 ==========  ========  ===============  ======  ==========  ========  =========  =======  ======  ======  ======  =======
 
-Idle standard-cell power is 10.1% of full load at both corners (limit 15%), and partial load 53.0% typical and
-53.1% slow (limit 60%). The pads' figures hold their I/O supply as well, as the Liberty of the pad cells gives it.
+Idle standard-cell power is 11.2% of full load at the typical corner and 11.0% at the slow one (limit 15%), and
+partial load 53.2% at both (limit 60%). Full-load standard-cell power at the typical corner is 15.88 mW against
+release 1.0's 20.09 mW, 20.9% lower, and the clock network's part 6.46 mW against 10.38 mW. At the slow corner
+it is 13.17 mW against 16.49 mW. Macro and pad power are unchanged, since the RTL, the workload and the pad ring are
+the same. In release 1.0 idle was 10.1% and partial load 53.0% (typical). The pads' figures hold their I/O supply as well, as the Liberty of the pad cells gives it.
 
 2. Macro Selects and Accesses
 =============================
@@ -50,7 +54,8 @@ Macro                                          Full load             Idle       
 ==========================================
 
 Sign-off's power check gives a much lower macro power than the project's check for the same routed design, window and
-corner: 4.848 mW for all 13 macros on run F19 at the typical corner, against the 18.59 mW of Section 1 at that corner.
+corner: 4.848 mW for all 13 macros at the typical corner, on run F21 as on run F19, against the 18.59 mW of Section 1
+at that corner.
 The cause was traced on run F17, whose figures were the same, with the same duty and toggle rate on every macro pin in
 both tools. The kit's Liberty puts almost the whole access energy on the rising edge of ``A_CLK``, under ``when``
 conditions on ``A_MEN``, ``A_WEN`` and ``A_REN`` (110.92 pJ for a write and 91.83 pJ for a read of the 1024 x 64 macro
@@ -75,23 +80,24 @@ the counted macro power.
 
 ``make ir-map`` sets every cell and macro of the final database to 1.25 times its full-load power at one corner and
 solves each rail from the bond pads of its five supply pads. Pads are left out as in the specification, Section 9.7.
-``IR_CORNER=typ``, the default, takes the power of the typical corner (48.35 mW in all at 1.25 times) on a 1.20 V
-supply, and ``IR_CORNER=slow`` takes that of the slow corner (38.45 mW) on 1.08 V. Each drop is given as a
-percentage of its own corner's supply. Both corners were solved on run F19's final database with the instance power
-of the power check of Section 1, in about 3.5 minutes each on three threads. The results are listed below.
+``IR_CORNER=typ``, the default, takes the power of the typical corner (43.09 mW in all at 1.25 times) on a 1.20 V
+supply, and ``IR_CORNER=slow`` takes that of the slow corner (34.30 mW) on 1.08 V. Each drop is given as a
+percentage of its own corner's supply. Both corners were solved on run F21's final database with the instance power
+of the power check of Section 1, in under two minutes each. The results are listed below, with release 1.0's
+(run F19) in the last column.
 
-====  ========  ======================  =================================================  ==========================
-Rail  Corner    Worst drop at 1.25 x    Worst instance                                     At the full-load power
-====  ========  ======================  =================================================  ==========================
-VDD   typical   4.607 mV (0.384%)       clock buffer of ``u_corr`` stage 4, (1734, 1758)   3.686 mV (0.307%)
-VDD   slow      4.063 mV (0.376%)       clock buffer of ``u_corr`` stage 4, (1734, 1758)   3.250 mV (0.301%)
-VSS   typical   4.694 mV (0.391%)       register clock buffer 4, (880, 1308)               3.755 mV (0.313%)
-VSS   slow      4.159 mV (0.385%)       register clock buffer 4, (880, 1308)               3.327 mV (0.308%)
-====  ========  ======================  =================================================  ==========================
+====  ========  ======================  ==================================================  ======================  ================
+Rail  Corner    Worst drop at 1.25 x    Worst instance                                      At the full-load power  F19, at 1.25 x
+====  ========  ======================  ==================================================  ======================  ================
+VDD   typical   4.025 mV (0.335%)       slew buffer beside frame macro 0, (1812, 1826)      3.220 mV (0.268%)       0.384%
+VDD   slow      3.558 mV (0.329%)       clock buffer of ``u_corr`` stage 5, (1810, 1826)    2.846 mV (0.264%)       0.376%
+VSS   typical   4.231 mV (0.353%)       register clock buffer, (1110, 1066)                 3.385 mV (0.282%)       0.391%
+VSS   slow      3.766 mV (0.349%)       register clock buffer, (1110, 1066)                 3.013 mV (0.279%)       0.385%
+====  ========  ======================  ==================================================  ======================  ================
 
-The slow corner draws about 12% less current (38.45 mW at 1.08 V against 48.35 mW at 1.20 V), so its drop is a
-little smaller even as a share of the lower supply, at the same two instances. The requirement is 2% of the supply at
+The slow corner draws about 20% less power (34.30 mW at 1.08 V against 43.09 mW at 1.20 V), so its drop is a
+little smaller even as a share of the lower supply, near the same places. The requirement is 2% of the supply at
 1.25 times full load (1.6% at full load), so both rails are well inside it at both corners. The map of the typical
 corner is ``runs/roc_chip_ir_drop.png``, and ``make ir-map IR_CORNER=slow`` draws the slow one as
-``runs/roc_chip_ir_drop_slow.png``. Sign-off's ``ir`` item on the same run, at the typical corner and the full-load
-power with its own macro figure, gives 0.230% on VDD and 0.234% on VSS at the same two instances, and passes.
+``runs/roc_chip_ir_drop_slow.png``, both from F21. Sign-off's ``ir`` item on F21, at the typical corner and the full-load
+power with its own macro figure, gives 0.19% on VDD and 0.20% on VSS, and passes.

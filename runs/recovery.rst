@@ -1,12 +1,13 @@
-=================================
-Recovery Runs R1-R3 and F20
-=================================
+==========================================
+Recovery Runs R1-R7, F20, X10 and F21
+==========================================
 
 Release 1.0 (run F19) met every sign-off item but the ``top_layer`` tool row with 58,783 placed standard cells
 against 32,159 logic cells. These runs take the same RTL, outline, floorplan, limits and pad ring, and recover the
 clock tree, the hold delay cells and the tie cells. R1 to R3 build the tree again on F19's placement
 (``3_place.odb``) and are judged at the tree stage with placement parasitics. F20 is ``make signoff`` from a clean
-checkout with the resulting flow.
+checkout with the resulting flow; it failed one Activ density window. R6 and R7 are tree trials on F20's placement,
+X10 fills F20's final database again, and F21, ``make signoff`` with the settings of R7 and X10, is release 1.1.
 
 1. Cells of Release 1.0
 =======================
@@ -235,9 +236,9 @@ layers, the fillers among them, so no Activ fill goes into the rows. In F20's la
 above the lane logic, where the rows hold almost no logic cells. The cause was not confirmed by a measurement of the
 window in both runs, and no fix was run. Decap cells, which carry much more Activ than fillers, in the empty rows
 before detailed routing (where the kit's Metal1 rules stay clean) would raise that window without touching the chip
-fill.
-The recorded figures are in ``runs/signoff_f20.csv`` (``signoff run --record`` of F20; ``runs/signoff.csv`` keeps
-release 1.0's).
+fill. Section 9 measures the window and mends it with the kit's larger fillers instead.
+The recorded figures are in ``runs/signoff_f20.csv`` (``signoff run --record`` of F20; release 1.0's are in
+``runs/signoff_f19.csv``).
 
 Of the project's own checks, four-state, scan flush, power, TopMetal2 spacing and signal layers passed. The SRAM
 clock check passed on the design (lead 1.18 to 1.87 ns slow and 0.42 to 0.89 ns fast, macro input hold +0.51 ns slow
@@ -371,3 +372,177 @@ extraction of that step, ``scripts/check_power.sh`` gives 15.86 mW of full-load 
 corner (clock 6.46 mW), 21.0% below F19, with idle at 11.2% and partial load at 53.2%. The ECO's hold steps, which
 added 186 delay cells in F20, were not run, and R7 has had no ``signoff`` run, so it is the next closing run's
 setting, not a result.
+
+9. Activ in the Rows
+====================
+
+F20's failing window was measured before it was mended. An 800 um window at a 400 um step over the Activ layer of
+F20's chip GDS, computed by a KLayout script of a few lines in a scratch folder (not kept in the repository), gave
+24.84% at (400, 2400) um, sign-off's figure, and 27.51% to 30.6% in the next fourteen windows. The chip fill leaves
+the rows alone, so Activ in the rows is the cells' own, and the rows that hold no logic are all filler. The flow
+filled them with ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone, whose Activ is 24% and 29% of their area in the
+kit's GDS (the tap stripes along both rails and a strip above the ground rail). ``sg13g2_fill_4`` and
+``sg13g2_fill_8`` carry 34% and 37% in the same shapes, hold no device in the kit's netlist, and have no Metal1 but
+the rails, as the smaller two.
+
+Trial X10 took F20's final database, removed its fillers and placed ``sg13g2_fill_8``, ``fill_4``, ``fill_2`` and
+``fill_1`` in that order (821,990 fillers became 233,950, 191,884 of them ``fill_8``), wrote the DEF, streamed it
+with the flow's ``def2stream.py`` and ran ``flow/gds_fill.py`` on it. The same window measure then gave 30.22% in the
+window that had failed, the lowest of the chip, and the kit's density deck (``density.drc``, as ``make gds-density``
+runs it) wrote no marker, with Activ at 38.85% of the chip (35% to 55%) and GatPoly at 19.53% (at least 15%).
+``33d96be`` sets the four fillers in ``FILL_CELLS`` and in the ECO's filler step. Decap cells, the other way to add
+Activ to the rows, would have had to be placed before detailed routing and would have added devices and leakage;
+the fillers need neither.
+
+The same commit buffers the root clock wires every 400 um (trial R7, Section 8), and the specification's level plan
+(Section 3.5) follows.
+
+10. Closing Run F21
+===================
+
+F21 is ``make signoff NUM_CORES=8`` from a clean checkout at ``33d96be`` with an empty HOME, in one start. Its flow
+differs from F20's in the two settings of Section 9: root clock wires buffered every 400 um, and the four fillers.
+Synthesis and placement are F20's; from the tree on, the run follows R7 (Section 8), whose ECO setup step it
+repeated to the figure (setup -1.752 ns before and +0.664 ns after the step at the slow corner, with the flow's
+extraction). The ECO's steps then read:
+
+=======================  ===========  ===================  ===================  ============  ====================
+Step                     Corners      Worst before (ns)    Worst after (ns)     Cells added   Routing
+=======================  ===========  ===================  ===================  ============  ====================
+5_5 setup                slow         setup -1.752         setup +0.664         51            105 nets, 0 DRC
+5_6 functional hold      fast         hold -0.155          hold +0.029          199           396 nets, 0 DRC
+5_7 scan-shift hold      slow, fast   hold +0.029          hold +0.029          7             0 DRC, 0 antenna
+5_8 functional hold      slow         hold +0.219          hold +0.219          0             skipped
+5_9 slew, capacitance    slow         none                 none                 0             skipped
+=======================  ===========  ===================  ===================  ============  ====================
+
+The whole target took 2 hours 15 minutes: 25 minutes to the routed database, 36 minutes of ECO, 5 minutes to the
+chip GDS, 21 minutes of the project's own checks and 48 minutes of ``signoff``, which ended in:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 910 s
+   PASS  clocks       27 of 27 items passed, 905 s
+   PASS  electrical   28 of 28 items passed, 855 s
+   OPEN  routing      5 of 6 items passed, 1010 s
+           fail top_layer: 72 nets above Metal5: core_clk on TopMetal2 at 1661.000 3375.000 um, ...
+   PASS  lvs          25 of 25 items passed, 2039 s
+   PASS  drc          3 of 3 items passed, 2903 s
+   SIGNOFF OPEN roc_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels,
+   faults, record
+
+Every item passed but the ``top_layer`` tool row, which was tried again and fails as in F19 and F20 on the 72 port
+terminals over the bond pads. The density rules pass with the four fillers. Every project check passed: four-state
+and scan flush on the final netlist, power, SRAM clock (lead 1.12 to 1.77 ns slow and 0.40 to 0.86 ns fast, macro
+input hold +0.53 ns slow and +0.12 ns fast, and its self-test failing as it must on the planted faults), TopMetal2
+spacing and signal layers. ``runs/signoff.csv`` holds F21's recorded figures (``signoff run --record``);
+``runs/signoff_f19.csv`` keeps release 1.0's and ``runs/signoff_f20.csv`` F20's.
+
+11. F21 Against F19
+===================
+
+The tables below compare the final databases of F19 (release 1.0) and F21 (release 1.1), as Section 8 does for F20.
+The clock and cell figures come from ``make tree-report`` with the extraction of each run's last ECO step
+(``runs/tree_report_f19.txt`` and ``runs/tree_report_f21.txt``), the power from ``make power-check``
+(``runs/power.rst``) and the slack and wire length from ``signoff``.
+
+Clock cells by clock (dummy loads are the tree builder's balance cells, whose outputs are open):
+
+==========  ===================  ===================  ===================  ===================  ==============
+Clock       Buffers, F19 / F21   Delay cells          Clock gates          Dummy loads          Depth
+==========  ===================  ===================  ===================  ===================  ==============
+core_clk    1,095 / 996          43 / 46              68 / 68              177 / 185            5-17 / 4-15
+div2_clk    34 / 34              2 / 2                3 / 3                7 / 8                9 / 9-10
+div4_clk    1,665 / 1,648        6 / 9                419 / 419            75 / 84              6-23 / 5-18
+ring_clk    22 / 22              6 / 9                1 / 1                5 / 6                7-11 / 7-12
+All         2,816 / 2,700        57 / 66              491 / 491            264 / 283            -
+==========  ===================  ===================  ===================  ===================  ==============
+
+=============================================  ==============  ==============
+Clock buffers by master                        F19             F21
+=============================================  ==============  ==============
+``sg13g2_buf_4``                               219             2,174
+``sg13g2_buf_8``                               14              386
+``sg13g2_buf_16``                              2,583           140
+Input capacitance of the clock cells           49,980 fF       18,066 fF
+=============================================  ==============  ==============
+
+Clock arrival at the register clock pins, from the clock edge at the chip port, propagated and without OCV derates
+(ns); skew is the maximum less the minimum over all registers of a clock, as in Section 8:
+
+==========  ===================================  ===================================
+Clock       Slow, F19: min / max / mean, skew    Slow, F21: min / max / mean, skew
+==========  ===================================  ===================================
+core_clk    1.52 / 4.53 / 3.41, 3.01             1.64 / 5.31 / 3.83, 3.67
+div2_clk    4.03 / 4.16 / 4.12, 0.13             4.45 / 4.50 / 4.47, 0.06
+div4_clk    2.97 / 4.98 / 4.62, 2.00             3.19 / 5.89 / 5.40, 2.71
+ring_clk    2.69 / 4.02 / 3.06, 1.33             2.64 / 4.61 / 3.09, 1.97
+==========  ===================================  ===================================
+
+==========  ===================================  ===================================
+Clock       Fast, F19: min / max / mean, skew    Fast, F21: min / max / mean, skew
+==========  ===================================  ===================================
+core_clk    0.68 / 2.11 / 1.53, 1.43             0.75 / 2.26 / 1.66, 1.51
+div2_clk    1.76 / 1.81 / 1.80, 0.06             1.88 / 1.91 / 1.90, 0.03
+div4_clk    1.32 / 2.25 / 2.06, 0.93             1.35 / 2.49 / 2.30, 1.14
+ring_clk    1.15 / 1.72 / 1.32, 0.57             1.12 / 1.95 / 1.30, 0.83
+==========  ===================================  ===================================
+
+The wider buffer spacing takes back about 0.2 to 0.35 ns of F20's insertion delay at the slow corner. The wider
+spread of ``core_clk`` and ``div4_clk`` holds the intended differences between gated branches and the delayed port
+registers (specification, Section 3.5); every clock item of ``signoff`` passes.
+
+Delay cells on signal nets by class, and tie cells:
+
+=====================================  ==========  ==========
+Class                                  F19         F21
+=====================================  ==========  ==========
+Scan input (``SCD``)                   6,299       249
+Logic toward a data input              1,339       632
+Register data input (``D``)            332         173
+Macro BIST inputs                      10          50
+Register reset                         1           1
+Input pad chains (fixed)               280         280
+Output pad chains (fixed)              261         261
+All                                    8,522       1,646
+Tie cells                              7,426       1,019
+Scan hops between leaves               3,418       2,119
+Standard cells                         58,783      45,401
+=====================================  ==========  ==========
+
+The macro BIST inputs take 50 cells against 10 in F19 and 8 in F20, on BIST address and enable pins where the
+macros' fast-corner hold binds. Which clock arrivals moved them was not analysed; the SRAM clock check passes with
+macro input hold of +0.53 ns at the slow corner and +0.12 ns at the fast corner.
+
+Standard-cell power of the three workloads (mW), from the final netlist and SPEF:
+
+==========  ===================  ===================  ===================  ===================
+Workload    Typical, F19         Typical, F21         Slow, F19            Slow, F21
+==========  ===================  ===================  ===================  ===================
+Full load   20.09 (clock 10.38)  15.88 (clock 6.46)   16.49 (clock 8.15)   13.17 (clock 5.08)
+Idle        2.03, 10.1%          1.79, 11.2%          1.67, 10.1%          1.45, 11.0%
+Partial     10.66, 53.0%         8.46, 53.2%          8.75, 53.1%          7.01, 53.2%
+==========  ===================  ===================  ===================  ===================
+
+Full-load standard-cell power at the typical corner is 20.9% below F19's (target at least 20%), and at the slow
+corner 20.1% below.
+
+=================================  ==============================  ==============================
+Sign-off figure                    F19                             F21
+=================================  ==============================  ==============================
+Setup slack, slow                  +0.130 ns                       +0.416 ns
+Setup slack, typical               +3.925 ns                       +3.906 ns
+Setup slack, fast                  +5.877 ns                       +5.827 ns
+Hold slack, slow                   +0.254 ns                       +0.219 ns
+Hold slack, typical                +0.179 ns                       +0.096 ns
+Hold slack, fast                   +0.103 ns                       +0.029 ns
+Setup and hold TNS                 0 at every corner               0 at every corner
+Routed wire length                 4,338,989 um                    4,119,990 um
+Cell area (``cell_area_um2``)      1,108,426 um2                   875,951 um2
+Sign-off power (``power_mw``)      49.82 mW             45.65 mW
+DRC                                3 of 3                          3 of 3
+=================================  ==============================  ==============================
+
+The slack figures are the worst over the ``func``, ``scan_shift`` and ``mbist`` modes; F21's worst setup path is the
+west band's busy flag from a lane's write index, and its worst hold is a scan input of a lane shift register at the
+fast corner. Every target of this work is met but the tie cells, whose bound is above the target (Section 6).

@@ -1,6 +1,35 @@
-=======================
+========
+Releases
+========
+
+Release 1.1: Run F21
+====================
+
+Release 1.1 is the layout of run F21, the ``make signoff`` of ``runs/recovery.rst``, Section 10, at commit
+``33d96be``. Its release bars were judged by ``signoff run signoff/roc_chip.toml --release`` on F21's results in the
+same checkout, on its own on the machine. It took 53 minutes and ended in:
+
+.. code-block:: text
+
+   PASS  slack        57 of 57 items passed, 312 s
+   FAIL  routing      5 of 6 items passed, 977 s
+           fail top_layer: 72 nets above Metal5: core_clk on TopMetal2 at 1661.000 3375.000 um, ...
+   FAIL  mutants      1 of 2 items passed, 986 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   PASS  lvs          25 of 25 items passed, 1975 s
+   PASS  drc          3 of 3 items passed, 2914 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL roc_chip (not signed off): 27 passed; failed: mutants, routing; not applicable: lock, frozen,
+   rebuilt, levels, faults
+
+The release fails on the same two items as release 1.0, with the same figures: the ``top_layer`` tool row (72 port
+terminals on the bond pads, no signal wire or via above Metal5; ``make signal-layers-check`` passed on F21) and the
+main testbench's mutant bar, 25 of 30 against 26 with the same five survivors (7, 14, 16, 20 and 29, Section 2
+below). The RTL and the testbench are those of release 1.0, so the mutant figures could not change. Every other item
+passed, DRC and LVS among them.
+
 Release 1.0: Run F19
-=======================
+====================
 
 Release 1.0 is the layout of run F19, the ``make signoff`` of ``runs/closure.rst``, Section 9. The release bars were
 judged by ``signoff run signoff/roc_chip.toml --release`` on F19's results in the same checkout, at commit
@@ -23,7 +52,7 @@ started again on its own, took 58 minutes and ended in:
    rebuilt, levels, faults
 
 1. Open Items
-=============
+-------------
 
 The release fails on two items, which are listed below.
 
@@ -41,7 +70,7 @@ pad ring has no other place for them, so the item stays open as a tool row, and 
 reads every signal wire and via of the final DEF, stands in for it. It passed on F19.
 
 2. Surviving Mutants
-====================
+--------------------
 
 The five survivors of the main testbench are listed below. None of them changes a pin of the chip in a zero-delay
 simulation, which is all that the main testbench may observe.

@@ -73,6 +73,10 @@ F20    ``make signoff`` at ``b8f67b7`` / ``9f1e3a9``       sign-off    +0.441   
 R6     F20's placement, 0.35 ns trunk slew                 tree        +0.80     -          -      -         -    -       recovery.rst
 R7     F20's placement, root wires buffered every 400 um   ECO route   +0.664    0          -      0         0    -       recovery.rst
        (ECO setup step only)
+X10    F20's final database filled again with              GDS         -         -          -      -         0    -       recovery.rst
+       ``fill_8``, ``fill_4``, ``fill_2`` and ``fill_1``
+F21    ``make signoff`` at ``33d96be`` (release 1.1,       sign-off    +0.416    0          0      0         0    -       recovery.rst
+       clean checkout; R7's tree, X10's fillers)
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
@@ -81,6 +85,6 @@ and their hold misses are described in the record. The DRC column of F1 to F3 an
 own count at the end of routing; for F4 and F10 it is the number of markers that sign-off's decks counted. F5's
 and F10's areas are from the floorplan check on their placed databases (F10's from the CI run of the same commit).
 F5's and R1 to R3's and R6's figures are from their tree step (slow corner alone, placement parasitics), R7's from
-the flow's extraction after its ECO setup step, and F9 stopped in global routing
+the flow's extraction after its ECO setup step, X10's DRC figure from the kit's density deck alone, and F9 stopped in global routing
 (GRT-0183), which the next commit fixed. F2's area is from the final database; F1's was not measured after
 placement (53.4%).
