@@ -105,6 +105,7 @@ GDS_WORK := $(WORK)/gds
 GDS_OUT  := $(RESULTS)/roc_chip_final.gds
 include flow/gds.mk
 include flow/eco_metal.mk
+include flow/eco_base.mk
 include flow/antenna.mk
 
 early: place
