@@ -20,7 +20,7 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all ci lock bench model-test synth floorplan place early cts route eco final scan-order-test \
         floorplan-check clock-gating-check four-state-check tm2-spacing-check \
         scan-flush-check four-state-netlist-check power-check sram-clock-check signal-layers-check spare-check \
-        handoff ir-map signoff clean
+        handoff ir-map signoff signoff-flat clean
 
 all: place
 
@@ -171,6 +171,7 @@ include flow/image.mk
 
 CHIP_GDS      ?= $(RESULTS)/roc_chip_final.gds
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_DEF     ?= $(RESULTS)/6_final.def
 
 # Every chain of the final netlist must deliver its pattern, and a netlist
 # with a broken chain must fail.
@@ -183,20 +184,28 @@ scan-flush-check:
 	grep -E '^SCAN-FLUSH FAIL' build/scan_check/bad.log
 
 # Spare groups on the final database: reach from every row site, contents,
-# ties and open outputs, and a copy with planted faults, which must fail
+# ties and open outputs, and a copy with planted faults, which must fail.
+# After a metal-only ECO, SPARES_USED names the spares in use; the copy's
+# list then also names a spare that is still held.
+SPARES_USED ?=
+
 spare-check:
 	mkdir -p build/spare_check
-	openroad -python -exit scripts/check_spares.py $(FINAL_ODB) build/spare_check/report.txt \
-	  > build/spare_check/good.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|groups|row sites|tie nets|SPARE)' build/spare_check/good.log; test $$status -eq 0
+	SPARES_USED=$(SPARES_USED) openroad -python -exit scripts/check_spares.py $(FINAL_ODB) \
+	  build/spare_check/report.txt > build/spare_check/good.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|groups|row sites|free groups|spares in use|tie nets|SPARE)' build/spare_check/good.log; \
+	  test $$status -eq 0
 	openroad -python -exit tests/cases/spare_check_bad.py $(FINAL_ODB) build/spare_check/bad.odb \
 	  > build/spare_check/plant.log 2>&1
-	if openroad -python -exit scripts/check_spares.py build/spare_check/bad.odb \
-	  > build/spare_check/bad.log 2>&1; then \
+	{ test -z "$(SPARES_USED)" || cat $(SPARES_USED); echo "spare_g040_nand2 sg13g2_nand2_1"; } \
+	  > build/spare_check/bad_used.txt
+	if SPARES_USED=build/spare_check/bad_used.txt openroad -python -exit scripts/check_spares.py \
+	  build/spare_check/bad.odb > build/spare_check/bad.log 2>&1; then \
 	  echo "spare check passed a database with planted faults"; exit 1; fi
 	grep -F 'FAIL  spare_g010 is missing' build/spare_check/bad.log
 	grep -F 'FAIL  spare_g020_nand2/B floats' build/spare_check/bad.log
 	grep -F 'FAIL  spare_g030_flop_0/CLK is on' build/spare_check/bad.log
+	grep -F 'FAIL  spare_g040_nand2 is listed as used but drives no load' build/spare_check/bad.log
 	grep -F 'SPARE-CHECK FAIL' build/spare_check/bad.log
 
 # Power of the three workloads from the final netlist and its SPEF, and a
@@ -223,8 +232,8 @@ include flow/report.mk
 # segment, which must fail
 signal-layers-check:
 	mkdir -p build/signal_layers
-	scripts/check_signal_layers.sh $(RESULTS)/6_final.def
-	tests/cases/signal_layers_bad.sh $(RESULTS)/6_final.def build/signal_layers/bad.def
+	scripts/check_signal_layers.sh $(FINAL_DEF)
+	tests/cases/signal_layers_bad.sh $(FINAL_DEF) build/signal_layers/bad.def
 	if scripts/check_signal_layers.sh build/signal_layers/bad.def > build/signal_layers/bad.log 2>&1; then \
 	  echo "signal layer check passed a DEF with a TopMetal2 segment"; exit 1; fi
 	grep -E '^SIGNAL-LAYERS FAIL' build/signal_layers/bad.log
@@ -264,16 +273,39 @@ tm2-spacing-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every result is rebuilt from the checkout: the own checks run first, and
-# each miss must stand in signoff/pending; then every check of signoff,
-# which records the run's main figures in runs/signoff.csv.
+# Release 1.3 is the metal-only ECO of release 1.2. Its base is rebuilt at
+# the release 1.2 commit (make eco-base), the changed RTL is synthesised
+# for the comparison of equiv, and the edit list is applied to the base
+# (make eco-metal). The own checks then run on the ECO's results, each miss
+# standing in signoff/pending, and then every check of signoff on the ECO
+# configuration, which records the run's main figures in runs/signoff.csv.
 OWN_CHECKS := four_state=four-state-netlist-check scan_flush=scan-flush-check power=power-check \
               tm2_spacing=tm2-spacing-check sram_clock=sram-clock-check signal_layers=signal-layers-check \
               spares=spare-check
 
-signoff: final chip-gds
+RELEASE_EDITS   := eco/error_mask.tcl
+RELEASE_VARIANT := eco_1_3
+RELEASE_RESULTS := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(RELEASE_VARIANT)
+RELEASE_REPORTS := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(RELEASE_VARIANT)
+RELEASE_ARGS    := ECO_BASE=$(ECO_BASE_RESULTS) ECO_EDITS=$(RELEASE_EDITS) ECO_VARIANT=$(RELEASE_VARIANT) \
+                   ECO_SYNTH=$(RESULTS)/1_2_yosys.v
+RELEASE_CHECKS  := $(RELEASE_ARGS) FINAL_ODB=$(RELEASE_RESULTS)/6_final.odb \
+                   FINAL_SPEF=$(RELEASE_RESULTS)/6_final.spef FINAL_NETLIST=$(RELEASE_RESULTS)/6_final.v \
+                   FINAL_DEF=$(RELEASE_RESULTS)/6_final.def CHIP_GDS=$(RELEASE_RESULTS)/roc_chip_final.gds \
+                   SPARES_USED=$(RELEASE_REPORTS)/spares_used.txt
+
+signoff: eco-base synth
+	$(MAKE) --no-print-directory $(RELEASE_ARGS) eco-metal
+	MAKE_ARGS="$(RELEASE_CHECKS)" scripts/own_checks.sh $(OWN_CHECKS) eco_layers=eco-layers-check; own=$$?; \
+	  $(SIGNOFF) run signoff/roc_chip_eco.toml -D results=$(RELEASE_RESULTS) -D base=$(ECO_BASE_RESULTS) \
+	    --record; status=$$?; \
+	  test $$own -eq 0 && test $$status -eq 0
+
+# A full implementation of the checkout's RTL, with the flat chip's
+# configuration. It is not release 1.3, whose layout is release 1.2's.
+signoff-flat: final chip-gds
 	scripts/own_checks.sh $(OWN_CHECKS); own=$$?; \
-	  $(SIGNOFF) run $(CONFIG) --record; status=$$?; \
+	  $(SIGNOFF) run $(CONFIG) --out build/signoff/roc_chip_flat; status=$$?; \
 	  test $$own -eq 0 && test $$status -eq 0
 
 clean:

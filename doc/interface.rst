@@ -204,12 +204,44 @@ Reset                                    while ``rst_n`` is low or the core is i
 4.3 Error
 ---------
 
-``tim_error`` is the OR of the ``ERROR`` bits, registered on the ``pix_sclk`` phase. It rises within two ``pix_sclk``
-cycles of the event that sets a bit, and falls within two ``pix_sclk`` cycles of the ring write or the initialization
-that clears the last bit. ``ERROR.STAGE_OVERFLOW`` is set when a pixel finds its lane's staging full. That pixel is
-lost, so the rows of that frame never all complete and its link output can stop part-way. Such a frame is ended only
-by an initialize request, which is the expected answer of the timing system to ``tim_error``. ``ERROR.MARKER_LOST``
-does not disturb the running frame.
+``tim_error`` is the OR of the ``ERROR`` bits whose ``CONTROL.ERROR_MASK`` bit is 0, registered on the ``pix_sclk``
+phase: ``ERROR_MASK`` bit 0 (``CONTROL`` bit 2) keeps ``ERROR.STAGE_OVERFLOW`` off ``tim_error``, and ``ERROR_MASK``
+bit 1 (``CONTROL`` bit 3) keeps ``ERROR.MARKER_LOST`` off it. ``tim_error`` rises within two ``pix_sclk`` cycles of
+the event that sets an unmasked bit, or of the ring write that clears the mask bit of a set bit. It falls within two
+``pix_sclk`` cycles of the ring write or the initialization that clears the last unmasked bit, or of the ring write
+that masks it. ``ERROR.STAGE_OVERFLOW`` is set when a pixel finds its lane's staging full. That pixel is lost, so
+the rows of that frame never all complete and its link output can stop part-way. Such a frame is ended only by an
+initialize request, which is the expected answer of the timing system to ``tim_error``. ``ERROR.MARKER_LOST`` does
+not disturb the running frame.
+
+The mask acts on ``tim_error`` alone: ``ERROR`` and ``OVERFLOW_LANES`` record every event whatever the mask, and a
+write of 1 to ``ERROR`` and an initialization clear them as when unmasked. A module whose controller polls ``ERROR``
+can so keep a known error class from starting an initialization. The cases are listed below.
+
+================================================  =================================================================
+Case                                              Outcome
+================================================  =================================================================
+Event, bit unmasked                               The ``ERROR`` bit is set and ``tim_error`` rises within two
+                                                  ``pix_sclk`` cycles.
+Event, bit masked                                 The ``ERROR`` bit is set (and, for ``STAGE_OVERFLOW``, the
+                                                  lane's ``OVERFLOW_LANES`` bit). ``tim_error`` stays low unless
+                                                  another unmasked bit is set.
+Mask bit set while its ``ERROR`` bit is set       ``tim_error`` falls within two ``pix_sclk`` cycles of the write,
+                                                  unless another unmasked bit is set. The ``ERROR`` bit stays set.
+Mask bit cleared while its ``ERROR`` bit is set   ``tim_error`` rises within two ``pix_sclk`` cycles of the write.
+Mask write and a new event in one cycle           The event sets its ``ERROR`` bit. ``tim_error`` then follows the
+                                                  written mask: high within two ``pix_sclk`` cycles if that bit is
+                                                  written unmasked, low if it is written masked.
+Write of 1 to ``ERROR`` while the bit is masked   The bit and, for ``STAGE_OVERFLOW``, ``OVERFLOW_LANES`` are
+                                                  cleared as when unmasked. ``tim_error`` is unchanged (low, unless
+                                                  another unmasked bit is set).
+Write of 1 to ``ERROR`` and a new event at once   The bit stays set (Section 10).
+Initialization with a mask bit set                ``ERROR``, ``OVERFLOW_LANES`` and the frame counter are cleared
+                                                  and ``tim_error`` is low after the clear. ``CONTROL``, and with
+                                                  it ``ERROR_MASK``, keeps its value.
+``rst_n`` or a ring core reset                    ``ERROR``, ``CONTROL`` and ``ERROR_MASK`` are cleared, so every
+                                                  bit is unmasked again.
+================================================  =================================================================
 
 4.4 Initialize Request and Acknowledge
 --------------------------------------
@@ -314,8 +346,8 @@ Registers other than ``RING_CTRL`` are in ``roc_regs`` on ``core_clk``.
 =======  ==================  ======  ==============  ===================================================
 Addr     Name                Access  Reset           Function
 =======  ==================  ======  ==============  ===================================================
-0x00     ``ID``              RO      0x524F4301      identification ("ROC", version 1)
-0x01     ``CONTROL``         RW      0x00000000      pipe hold
+0x00     ``ID``              RO      0x524F4302      identification ("ROC", version 2)
+0x01     ``CONTROL``         RW      0x00000000      pipe hold, error mask, swap delay
 0x02     ``STATUS``          RO      see below       busy, initialization, table, MBIST and link state
 0x03     ``ERROR``           W1C     0x00000000      sticky error flags
 0x04     ``FRAME_COUNT``     RO      0x00000000      frame counter
@@ -343,6 +375,9 @@ Bit    Field           Reset  Function
 =====  ==============  =====  ============================================================================
 0      ``PIPE_HOLD``   0      1 stops the pipe from taking pixels from either band. Staging then fills and
                               overflows after about ``STAGE_DEPTH`` x 48 ``core_clk`` cycles of readout
+3:2    ``ERROR_MASK``  0      bit 2 keeps ``ERROR.STAGE_OVERFLOW`` and bit 3 keeps ``ERROR.MARKER_LOST`` off
+                              ``tim_error`` (Section 4.3). ``ERROR`` and ``OVERFLOW_LANES`` record events as
+                              when unmasked. Kept by an initialization
 5:4    ``SWAP_DELAY``  0      extra ``pix_sclk`` cycles D (0 to 3) that the pixel chip takes from seeing
                               ``pix_swap`` to driving bit 0. The capture of a frame starts D cycles later
                               (Section 2.2). Taken at each accepted marker
@@ -362,7 +397,8 @@ Bit    Field             Meaning
 =====  ================  ====================================================================================
 
 The fields of ``ERROR`` are listed below. A bit is set by its event, cleared by a write of 1 to it and by an
-initialization. When a write of 1 and a new event meet in one cycle, the bit stays set.
+initialization, whatever ``CONTROL.ERROR_MASK`` holds. When a write of 1 and a new event meet in one cycle, the bit
+stays set. ``ERROR_MASK`` decides only which bits reach ``tim_error`` (Section 4.3).
 
 =====  ===================  ======================================================================================
 Bit    Field                Set by
@@ -570,5 +606,7 @@ Ring core reset during an initialization          The initialization is abandone
 ``rst_n`` at any time                             Everything stops and every register is cleared. The tables are
                                                   undefined and must be loaded again.
 ``ERROR`` write of 1 and a new event at once      The bit stays set.
+``CONTROL.ERROR_MASK`` write and a new event at   The event sets its ``ERROR`` bit, and ``tim_error`` follows the
+once                                              written mask (Section 4.3).
 Two packets in the ring                           Not allowed (Section 5.2).
 ================================================  =================================================================

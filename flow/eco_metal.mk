@@ -6,17 +6,22 @@
 # ORFS, PYTHON and SIGNOFF, and includes flow/gds.mk for chip-gds.
 #
 #   make eco-metal ECO_BASE=FOLDER ECO_EDITS=eco/LIST.tcl [ECO_VARIANT=eco]
+#                  [ECO_SYNTH=NETLIST]
 #
 # ECO_BASE holds the release's 6_final.odb, 6_final.sdc, 1_2_yosys.v and
 # roc_chip_final.gds. The edit list is applied to that database and only
 # the changed nets are routed again (flow/eco_metal.tcl). Its result is
 # 6_1_fill.odb of the ORFS variant ECO_VARIANT, from which the flow's own
 # steps write 6_final.* and the streamed GDS, and chip-gds adds the seal
-# ring and fill.
+# ring and fill. ECO_SYNTH, the netlist synthesised from the changed RTL,
+# takes the place of the release's 1_2_yosys.v after a functional change.
+# The chain list of the release's reports gets the spare flops that the
+# list joins to a chain, and spares_used.txt names every spare in use.
 
 ECO_BASE    ?= $(RESULTS)
 ECO_EDITS   ?= eco/empty.tcl
 ECO_VARIANT ?= eco
+ECO_SYNTH   ?=
 ECO_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
 ECO_RESULTS  := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
@@ -46,14 +51,17 @@ eco-metal:
 	rm -rf $(ECO_RESULTS)/6_* $(ECO_CHIP_GDS) $(ECO_GDS_WORK)
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	test ! -f $(ECO_BASE)/1_2_yosys.v || cp $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+	if [ -n "$(ECO_SYNTH)" ]; then cp $(ECO_SYNTH) $(ECO_RESULTS)/1_2_yosys.v; \
+	elif [ -f $(ECO_BASE)/1_2_yosys.v ]; then cp $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v; fi
 	env ROC_HOME=$(CURDIR) NUM_CORES=$(NUM_CORES) \
 	  ECO_METAL_IN=$(abspath $(ECO_BASE))/6_final.odb ECO_METAL_EDITS=$(abspath $(ECO_EDITS)) \
 	  ECO_METAL_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_METAL_REPORTS=$(ECO_REPORTS) \
 	  openroad -no_init -exit flow/eco_metal.tcl > $(ECO_LOGS)/6_0_eco_metal.log 2>&1 || \
 	  { grep '^ECO-METAL' $(ECO_LOGS)/6_0_eco_metal.log; tail -3 $(ECO_LOGS)/6_0_eco_metal.log; exit 1; }
-	grep -E '^ECO-METAL (nets_rerouted|route_skipped|drc_violations|antenna_violations|runtime)' \
+	grep -E '^ECO-METAL (nets_rerouted|route_skipped|spares_used|drc_violations|antenna_violations|runtime)' \
 	  $(ECO_LOGS)/6_0_eco_metal.log
+	$(ECO_PYTHON) scripts/eco_scan_chains.py $(subst /results/,/reports/,$(abspath $(ECO_BASE)))/scan_chains.txt \
+	  $(ECO_REPORTS)/scan_joins.txt > $(ECO_REPORTS)/scan_chains.txt
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	$(MAKE) --no-print-directory chip-gds GDS_IN=$(ECO_RESULTS)/6_final.gds \
 	  GDS_DEF=$(ECO_RESULTS)/6_final.def GDS_WORK=$(ECO_GDS_WORK) GDS_OUT=$(ECO_CHIP_GDS)

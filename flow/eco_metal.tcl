@@ -59,8 +59,12 @@ foreach net [$block getNets] {
 
 #   eco_net NAME               makes a new signal net
 #   eco_cut INST PIN           takes an input off the net of its tie cell
-#   eco_disconnect INST PIN    takes a pin off its signal net (a load to move)
+#   eco_disconnect INST PIN [NET]
+#                              takes a pin off its signal net (a load to
+#                              move), which must be NET when it is given
 #   eco_connect INST PIN NET   connects a free pin to a signal net
+#   eco_chain SPARE AFTER      records a spare flop joined to a scan chain
+#                              behind the flop AFTER
 #
 # Spares are named spare_gNNN_ROLE and have their inputs on the nets
 # spare_gNNN_low_K of their group's sg13g2_tielo cells. A pin that eco_cut frees must be connected
@@ -69,6 +73,18 @@ foreach net [$block getNets] {
 set tie_masters {sg13g2_tielo sg13g2_tiehi}
 set eco_nets    [dict create]
 set eco_cuts    {}
+set eco_spares  [dict create]
+set eco_chains  {}
+
+# A spare whose pin a command touches is in use, and so is the tie cell
+# of a spare net that a pin is connected to.
+proc eco_note_spare {iterm} {
+  global eco_spares
+  set name [[$iterm getInst] getName]
+  if {[string match spare_g* $name]} {
+    dict set eco_spares $name [[[$iterm getInst] getMaster] getName]
+  }
+}
 
 proc eco_iterm {inst_name pin_name} {
   set block [ord::get_db_block]
@@ -86,8 +102,17 @@ proc eco_iterm {inst_name pin_name} {
   return $iterm
 }
 
+# Names written by the tree builder escape the hierarchy divider, and
+# netlist names escape brackets, so each spelling is tried.
 proc eco_signal_net {name} {
-  set net [[ord::get_db_block] findNet $name]
+  set block [ord::get_db_block]
+  foreach spelling [list $name [string map {[ \\[ ] \\]} $name] [string map {/ \\/} $name] \
+                      [string map {/ \\/ [ \\[ ] \\]} $name]] {
+    set net [$block findNet $spelling]
+    if {$net ne "NULL"} {
+      break
+    }
+  }
   if {$net eq "NULL" || [$net isSpecial]} {
     utl::error FLW 983 "ECO: no signal net $name."
   }
@@ -132,21 +157,26 @@ proc eco_cut {inst_name pin_name} {
   [$iterm getInst] setDoNotTouch 0
   $net setDoNotTouch 0
   $iterm disconnect
+  eco_note_spare $iterm
   lappend eco_cuts $iterm
   record cut "[eco_pin_name $iterm] from [$net getName] ([lindex $drivers 0])"
 }
 
-proc eco_disconnect {inst_name pin_name} {
+proc eco_disconnect {inst_name pin_name {expected ""}} {
   global eco_nets
   set iterm [eco_iterm $inst_name $pin_name]
   set net [$iterm getNet]
   if {$net eq "NULL" || [$net isSpecial]} {
     utl::error FLW 986 "ECO: [eco_pin_name $iterm] is on no signal net."
   }
+  if {$expected ne "" && $net ne [eco_signal_net $expected]} {
+    utl::error FLW 991 "ECO: [eco_pin_name $iterm] is on [$net getName], not $expected."
+  }
   dict set eco_nets [$net getName] 1
   [$iterm getInst] setDoNotTouch 0
   $net setDoNotTouch 0
   $iterm disconnect
+  eco_note_spare $iterm
   record disconnect "[eco_pin_name $iterm] from [$net getName]"
 }
 
@@ -168,8 +198,25 @@ proc eco_connect {inst_name pin_name net_name} {
   [$iterm getInst] setDoNotTouch 0
   $net setDoNotTouch 0
   $iterm connect $net
-  dict set eco_nets $net_name 1
+  dict set eco_nets [$net getName] 1
+  eco_note_spare $iterm
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      eco_note_spare $pin
+    }
+  }
   record connect "[eco_pin_name $iterm] to $net_name"
+}
+
+proc eco_chain {spare_name after_name} {
+  global eco_chains
+  set scan_in [eco_iterm $spare_name SCD]
+  set before  [eco_iterm $after_name Q]
+  if {[$scan_in getNet] eq "NULL" || [$scan_in getNet] ne [$before getNet]} {
+    utl::error FLW 990 "ECO: $spare_name/SCD is not on the output net of $after_name."
+  }
+  lappend eco_chains [list [[$scan_in getInst] getName] [[$before getInst] getName]]
+  record chain "$spare_name after $after_name"
 }
 
 # ----------------------------------------------------------------------------
@@ -187,6 +234,19 @@ foreach iterm $eco_cuts {
     utl::error FLW 989 "ECO: [eco_pin_name $iterm] was cut from its tie and left floating."
   }
 }
+
+# Used spares and scan chain joins, for the spare and scan flush checks
+set stream [open $::env(ECO_METAL_REPORTS)/spares_used.txt w]
+foreach name [lsort [dict keys $eco_spares]] {
+  puts $stream "$name [dict get $eco_spares $name]"
+}
+close $stream
+record spares_used [dict size $eco_spares]
+set stream [open $::env(ECO_METAL_REPORTS)/scan_joins.txt w]
+foreach item $eco_chains {
+  puts $stream [join $item " after "]
+}
+close $stream
 
 # Nets that the list named, and any other net whose pins changed
 foreach net [$block getNets] {

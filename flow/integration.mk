@@ -27,5 +27,6 @@ SPARE_LIST_RUN ?=
 
 spare-list:
 	test -n "$(SPARE_LIST_RUN)" || { echo "name the run: make spare-list SPARE_LIST_RUN=F23"; exit 1; }
-	openroad -python -exit scripts/spare_list.py $(SPARE_LIST_ODB) doc/spare_groups.rst $(SPARE_LIST_RUN) \
+	SPARES_USED=$(SPARES_USED) openroad -python -exit scripts/spare_list.py $(SPARE_LIST_ODB) \
+	  doc/spare_groups.rst $(SPARE_LIST_RUN) \
 	  2>&1 | grep -E '^spare_list'

@@ -245,7 +245,7 @@ PACKET_BITS = 1 + sum(width for _, width in PACKET_FIELDS)
 
 # Register map: address, name, access, reset value (None where not defined)
 REGISTERS = {
-    0x00: ("ID", "RO", 0x524F4301),
+    0x00: ("ID", "RO", 0x524F4302),
     0x01: ("CONTROL", "RW", 0),
     0x02: ("STATUS", "RO", None),
     0x03: ("ERROR", "W1C", 0),
@@ -322,6 +322,66 @@ def node_step(packet, access=None):
     else:
         data = packet.data
     return Packet(0, packet.op, packet.address, data, status)
+
+
+# ----------------------------------------------------------------------------
+# Error flags and tim_error
+# ----------------------------------------------------------------------------
+
+CONTROL_PIPE_HOLD = 0x01
+CONTROL_ERROR_MASK_SHIFT = 2
+CONTROL_SWAP_DELAY_SHIFT = 4
+CONTROL_WRITABLE = 0x3D
+
+ERROR_STAGE_OVERFLOW = 0x1
+ERROR_MARKER_LOST = 0x2
+
+
+class ErrorFlags:
+    """ERROR, OVERFLOW_LANES and the error mask of CONTROL, one step a cycle.
+
+    Requests given to one step take effect together, so a new event in the
+    step of a W1C keeps its bit set. tim_error is the value after the step,
+    before the output register.
+    """
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.control = 0
+        self.error = 0
+        self.overflow_lanes = 0
+
+    @property
+    def error_mask(self):
+        return (self.control >> CONTROL_ERROR_MASK_SHIFT) & 0x3
+
+    @property
+    def tim_error(self):
+        return int(bool(self.error & ~self.error_mask & 0x3))
+
+    def step(self, overflow_lanes=0, marker_lost=False, control_write=None, error_write=None,
+             initialize=False):
+        error = self.error
+        lanes = self.overflow_lanes
+        if initialize:
+            error = 0
+            lanes = 0
+        if error_write is not None:
+            error &= ~error_write & 0x3
+            if error_write & ERROR_STAGE_OVERFLOW:
+                lanes = 0
+        lanes |= overflow_lanes
+        if lanes:
+            error |= ERROR_STAGE_OVERFLOW
+        if marker_lost:
+            error |= ERROR_MARKER_LOST
+        if control_write is not None:
+            self.control = control_write & CONTROL_WRITABLE
+        self.error = error
+        self.overflow_lanes = lanes
+        return self.tim_error
 
 
 # ----------------------------------------------------------------------------

@@ -94,9 +94,71 @@ def test_packet_round_trip():
 
 def test_node_answers():
     read_id = model.node_step(model.Packet(0, model.OP_READ, 0x00, 0),
-                              lambda op, address, data: (model.STATUS_OK, 0x524F4301))
-    assert (read_id.status, read_id.data) == (model.STATUS_OK, 0x524F4301)
+                              lambda op, address, data: (model.STATUS_OK, 0x524F4302))
+    assert (read_id.status, read_id.data) == (model.STATUS_OK, 0x524F4302)
     unmapped = model.node_step(model.Packet(0, model.OP_READ, 0x06, 0x55))
     assert (unmapped.status, unmapped.data) == (model.STATUS_ERROR, 0)
     read_only = model.node_step(model.Packet(0, model.OP_WRITE, 0x00, 1))
     assert read_only.status == model.STATUS_ERROR
+
+
+def test_register_map_id():
+    assert model.REGISTERS[0x00] == ("ID", "RO", 0x524F4302)
+
+
+def test_error_mask_cases():
+    mask_overflow = 1 << model.CONTROL_ERROR_MASK_SHIFT
+    mask_marker = 2 << model.CONTROL_ERROR_MASK_SHIFT
+
+    # unmasked and masked events
+    flags = model.ErrorFlags()
+    assert flags.step(overflow_lanes=1 << 7) == 1
+    flags.reset()
+    flags.step(control_write=mask_overflow)
+    assert flags.step(overflow_lanes=1 << 7) == 0
+    assert (flags.error, flags.overflow_lanes) == (model.ERROR_STAGE_OVERFLOW, 1 << 7)
+
+    # mask cleared, then set again, while the bit is set
+    assert flags.step(control_write=0) == 1
+    assert flags.step(control_write=mask_overflow) == 0
+    assert flags.error == model.ERROR_STAGE_OVERFLOW
+
+    # W1C while masked
+    assert flags.step(error_write=model.ERROR_STAGE_OVERFLOW) == 0
+    assert (flags.error, flags.overflow_lanes) == (0, 0)
+
+    # mask write and a new event in one step: the bit is set, tim_error follows the mask
+    flags.reset()
+    assert flags.step(marker_lost=True, control_write=mask_marker) == 0
+    assert flags.error == model.ERROR_MARKER_LOST
+    flags.reset()
+    flags.step(control_write=mask_marker)
+    assert flags.step(marker_lost=True, control_write=0) == 1
+
+    # the two mask bits act apart
+    flags.reset()
+    flags.step(control_write=mask_marker)
+    assert flags.step(marker_lost=True) == 0
+    assert flags.step(overflow_lanes=1) == 1
+
+    # initialization keeps CONTROL
+    flags.reset()
+    flags.step(control_write=mask_overflow | mask_marker | model.CONTROL_PIPE_HOLD)
+    flags.step(overflow_lanes=3, marker_lost=True)
+    assert flags.step(initialize=True) == 0
+    assert (flags.error, flags.overflow_lanes) == (0, 0)
+    assert flags.control == mask_overflow | mask_marker | model.CONTROL_PIPE_HOLD
+
+
+def test_error_write_and_event_at_once():
+    flags = model.ErrorFlags()
+    flags.step(marker_lost=True)
+    assert flags.step(marker_lost=True, error_write=model.ERROR_MARKER_LOST) == 1
+    assert flags.error == model.ERROR_MARKER_LOST
+
+
+def test_control_reads_back_its_fields():
+    flags = model.ErrorFlags()
+    flags.step(control_write=0xFFFFFFFF)
+    assert flags.control == 0x3D
+    assert flags.error_mask == 0x3

@@ -111,6 +111,7 @@ module roc_core #(
     logic [31:0] overflow_lanes;
     logic [31:0] lane_overflow;
     logic [1:0]  swap_delay;
+    logic [1:0]  error_mask;
 
     roc_timing u_timing (
         .clk                 (div4_clk),
@@ -133,6 +134,7 @@ module roc_core #(
         .frame_clear         (frame_clear),
         .link_clear          (link_clear),
         .swap_delay          (swap_delay),
+        .error_mask          (error_mask),
         .mbist_run           (mbist_busy),
         .lane_overflow       (lane_overflow),
         .marker_lost_clear   (error_clear[1]),
@@ -531,6 +533,7 @@ module roc_core #(
         .ring_rdata        (ring_rdata),
         .pipe_hold         (pipe_hold),
         .swap_delay        (swap_delay),
+        .error_mask        (error_mask),
         .tim_busy          (tim_busy),
         .tim_init_ack      (tim_init_ack),
         .busy_pending      (busy_pending),

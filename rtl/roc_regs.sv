@@ -19,6 +19,7 @@ module roc_regs (
 
     output logic        pipe_hold,
     output logic [1:0]  swap_delay,
+    output logic [1:0]  error_mask,
     input  logic        tim_busy,
     input  logic        tim_init_ack,
     input  logic        busy_pending,
@@ -71,7 +72,7 @@ module roc_regs (
     localparam logic [7:0]  ADDR_MBIST_CTRL     = 8'h10;
     localparam logic [7:0]  ADDR_MBIST_RESULT   = 8'h11;
 
-    localparam logic [31:0] CHIP_ID             = 32'h524F_4301;
+    localparam logic [31:0] CHIP_ID             = 32'h524F_4302;
 
     localparam logic [1:0]  CMD_WRITE           = 2'd1;
     localparam logic [1:0]  CMD_READ            = 2'd2;
@@ -108,6 +109,7 @@ module roc_regs (
 
     logic         pipe_hold_q;
     logic [1:0]   swap_delay_q;
+    logic [1:0]   error_mask_q;
     logic [1:0]   error_clear_q;
     logic         table_select_q;
     logic [11:0]  table_index_q;
@@ -141,7 +143,7 @@ module roc_regs (
         read_error = 1'b0;
         case (ring_address)
             ADDR_ID:             read_data = CHIP_ID;
-            ADDR_CONTROL:        read_data = {26'd0, swap_delay_q, 3'd0, pipe_hold_q};
+            ADDR_CONTROL:        read_data = {26'd0, swap_delay_q, error_mask_q, 1'b0, pipe_hold_q};
             ADDR_STATUS:         read_data = {26'd0, 1'b1, link_active, mbist_run, table_busy, tim_init_ack, tim_busy};
             ADDR_ERROR:          read_data = {30'd0, marker_lost, stage_overflow};
             ADDR_FRAME_COUNT:    read_data = {8'd0, frame_number};
@@ -198,11 +200,13 @@ module roc_regs (
         if (!rst_n) begin
             pipe_hold_q   <= 1'b0;
             swap_delay_q  <= 2'd0;
+            error_mask_q  <= 2'd0;
             error_clear_q <= 2'd0;
         end else begin
             if (write_ok & (ring_address == ADDR_CONTROL)) begin
                 pipe_hold_q  <= ring_wdata[0];
                 swap_delay_q <= ring_wdata[5:4];
+                error_mask_q <= ring_wdata[3:2];
             end
             if (write_ok & (ring_address == ADDR_ERROR)) begin
                 error_clear_q <= ring_wdata[1:0];
@@ -341,6 +345,7 @@ module roc_regs (
     assign ring_rdata    = rdata_q;
     assign pipe_hold     = pipe_hold_q;
     assign swap_delay    = swap_delay_q;
+    assign error_mask    = error_mask_q;
     assign error_clear   = error_clear_q;
 
 endmodule

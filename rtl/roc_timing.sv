@@ -27,6 +27,7 @@ module roc_timing (
 
     input  logic        mbist_run,
     input  logic [1:0]  swap_delay,
+    input  logic [1:0]  error_mask,
     input  logic [31:0] lane_overflow,
     input  logic        marker_lost_clear,
     output logic        busy_pending,
@@ -280,11 +281,13 @@ module roc_timing (
         end
     end
 
+    // The mask gates sit at the last OR, where the metal fix of release
+    // 1.2 puts them, so that both netlists keep the same registers.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tim_error_q <= 1'b0;
         end else begin
-            tim_error_q <= marker_lost_q | (|lane_overflow);
+            tim_error_q <= (marker_lost_q & ~error_mask[1]) | ((|lane_overflow) & ~error_mask[0]);
         end
     end
 

@@ -3,8 +3,11 @@
 # ============================================================================
 
 # Usage: openroad -python -exit scripts/check_spares.py FINAL.odb [REPORT]
-# Exits 1 on any failure; the last line is SPARE-CHECK PASS or FAIL.
+# Environment: SPARES_USED (optional), the spares_used.txt of a metal-only
+# ECO, one spare a line. Exits 1 on any failure; the last line is
+# SPARE-CHECK PASS or FAIL.
 
+import os
 import re
 import sys
 from collections import Counter, defaultdict
@@ -48,6 +51,19 @@ except Exception as exc:
     print("SPARE-CHECK FAIL")
     sys.exit(1)
 dbu = block.getDbUnitsPerMicron()
+
+# Spares that a metal fix put to use
+used = set()
+used_file = os.environ.get("SPARES_USED", "")
+if used_file:
+    try:
+        with open(used_file) as stream:
+            used = {line.split()[0] for line in stream if line.strip()}
+    except OSError as exc:
+        fail("cannot read the used-spare list %s: %s" % (used_file, exc))
+    for name in sorted(used):
+        if not NAME.match(name) or block.findInst(name) is None:
+            fail("%s is listed as used but is no spare of the database" % name)
 
 # ----------------------------------------------------------------------------
 # Groups and contents
@@ -96,10 +112,36 @@ if area > AREA_SHARE * AREA_BASE_UM2:
 # Ties, clocks and chains
 # ----------------------------------------------------------------------------
 
+# A spare in use must drive a load, and a gate or flop must have an input
+# off its group's ties. Its other inputs may stay on a tie as constants.
+def check_used(inst, ties):
+    name = inst.getName()
+    used_masters[inst.getMaster().getName()] += 1
+    off_tie = 0
+    output_loads = 0
+    for iterm in inst.getITerms():
+        mterm = iterm.getMTerm()
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        if iterm.isInputSignal():
+            if net is None:
+                fail("%s/%s floats" % (name, mterm.getName()))
+            elif net.getName() not in ties:
+                off_tie += 1
+        elif iterm.isOutputSignal() and net is not None:
+            output_loads += len([it for it in net.getITerms() if it.isInputSignal()]) + len(net.getBTerms())
+    if output_loads == 0:
+        fail("%s is listed as used but drives no load" % name)
+    if inst.getMaster().getName() != "sg13g2_tielo" and off_tie == 0:
+        fail("%s is listed as used but every input is still on its ties" % name)
+
+
 # Every spare input must sit on a tie net of its own group, driven by
 # that group's tie cell, and every output must be open. A flop's CLK or
 # SCD on any other net puts it on a clock or in a chain.
 floating = on_clock = in_chain = loaded = 0
+used_masters = Counter()
 for index, cells in groups.items():
     ties = {}
     for role, inst in cells.items():
@@ -113,6 +155,9 @@ for index, cells in groups.items():
             if len(drivers) != 1 or net.getBTerms():
                 fail("tie net %s has %d drivers" % (net.getName(), len(drivers)))
     for role, inst in cells.items():
+        if inst.getName() in used:
+            check_used(inst, ties)
+            continue
         if role.startswith("tie_"):
             continue
         for iterm in inst.getITerms():
@@ -142,52 +187,67 @@ for index, cells in groups.items():
 
 say("spare inputs off their tie: %d floating or foreign, %d clock, %d scan; outputs with loads: %d" %
     (floating, on_clock, in_chain, loaded))
+say("spares in use: %d%s" % (sum(used_masters.values()),
+                             "".join(", %s %d" % item for item in sorted(used_masters.items()))))
 
 # ----------------------------------------------------------------------------
 # Reach from every row site
 # ----------------------------------------------------------------------------
 
-boxes = []
-for cells in groups.values():
-    xs0, ys0, xs1, ys1 = [], [], [], []
-    for inst in cells.values():
-        box = inst.getBBox()
-        xs0.append(box.xMin())
-        ys0.append(box.yMin())
-        xs1.append(box.xMax())
-        ys1.append(box.yMax())
-    boxes.append((min(xs0), min(ys0), max(xs1), max(ys1)))
-boxes = np.array(boxes, dtype=float)
+def group_boxes(selected):
+    boxes = []
+    for cells in selected:
+        xs0, ys0, xs1, ys1 = [], [], [], []
+        for inst in cells.values():
+            box = inst.getBBox()
+            xs0.append(box.xMin())
+            ys0.append(box.yMin())
+            xs1.append(box.xMax())
+            ys1.append(box.yMax())
+        boxes.append((min(xs0), min(ys0), max(xs1), max(ys1)))
+    return np.array(boxes, dtype=float)
 
-worst = 0.0
-worst_at = None
-sites = beyond = 0
-histogram = Counter()
-for row in block.getRows():
-    box = row.getBBox()
-    site = row.getSite()
-    step = row.getSpacing() or site.getWidth()
-    xs = box.xMin() + step * np.arange(row.getSiteCount(), dtype=float) + site.getWidth() / 2.0
-    y = (box.yMin() + box.yMax()) / 2.0
-    dy = np.maximum(0, np.maximum(boxes[:, 1] - y, y - boxes[:, 3]))
-    for start in range(0, len(xs), 4096):
-        part = xs[start:start + 4096]
-        dx = np.maximum(0, np.maximum(boxes[None, :, 0] - part[:, None], part[:, None] - boxes[None, :, 2]))
-        reach = (dx + dy[None, :]).min(axis=1) / dbu
-        sites += len(part)
-        beyond += int((reach > REACH_UM).sum())
-        top = int(np.argmax(reach))
-        if reach[top] > worst:
-            worst = float(reach[top])
-            worst_at = (part[top] / dbu, y / dbu)
-        histogram.update(np.minimum(reach // 25, 8).astype(int).tolist())
 
+def reach_of(boxes):
+    worst = 0.0
+    worst_at = None
+    sites = beyond = 0
+    histogram = Counter()
+    for row in block.getRows():
+        box = row.getBBox()
+        site = row.getSite()
+        step = row.getSpacing() or site.getWidth()
+        xs = box.xMin() + step * np.arange(row.getSiteCount(), dtype=float) + site.getWidth() / 2.0
+        y = (box.yMin() + box.yMax()) / 2.0
+        dy = np.maximum(0, np.maximum(boxes[:, 1] - y, y - boxes[:, 3]))
+        for start in range(0, len(xs), 4096):
+            part = xs[start:start + 4096]
+            dx = np.maximum(0, np.maximum(boxes[None, :, 0] - part[:, None], part[:, None] - boxes[None, :, 2]))
+            reach = (dx + dy[None, :]).min(axis=1) / dbu
+            sites += len(part)
+            beyond += int((reach > REACH_UM).sum())
+            top = int(np.argmax(reach))
+            if reach[top] > worst:
+                worst = float(reach[top])
+                worst_at = (part[top] / dbu, y / dbu)
+            histogram.update(np.minimum(reach // 25, 8).astype(int).tolist())
+    return worst, worst_at, sites, beyond, histogram
+
+
+worst, worst_at, sites, beyond, histogram = reach_of(group_boxes(groups.values()))
 say("row sites %d, farthest from a group %.1f um at (%.1f, %.1f), beyond %.0f um: %d" %
     (sites, worst, worst_at[0], worst_at[1], REACH_UM, beyond))
 say("sites by reach: " + ", ".join("%d-%d um %d" % (25 * k, 25 * k + 25, histogram[k]) for k in range(8)) +
     ", 200 um and more %d" % histogram[8])
 if beyond:
     fail("%d row sites lie beyond %.0f um of every spare group" % (beyond, REACH_UM))
+
+# Reach of the groups with no spare in use, a figure without a target
+if used:
+    free = [cells for cells in groups.values() if not any(inst.getName() in used for inst in cells.values())]
+    worst, worst_at, sites, beyond, histogram = reach_of(group_boxes(free))
+    say("free groups %d of %d: farthest row site %.1f um at (%.1f, %.1f), beyond %.0f um: %d" %
+        (len(free), len(groups), worst, worst_at[0], worst_at[1], REACH_UM, beyond))
 
 # ----------------------------------------------------------------------------
 # Tie stubs

@@ -213,21 +213,29 @@ proc output_pad_of {port} {
 # Chains, head pad to test mode mux
 # ----------------------------------------------------------------------------
 
-# Spare flops are tied off and belong to no chain, so they are counted
-# apart.
+# Spare flops on their tie cell belong to no chain, so they are counted
+# apart. A spare flop that a metal fix has put on a clock is a register
+# like any other and must be on a chain.
 set scan_flops  {}
 set spare_flops 0
+set used_spares 0
 foreach inst [array names cell_of] {
   if {[kind $inst] ne "scan_flop"} {
     continue
   }
   if {[string match {spare_g*} [string trimleft $inst \\]]} {
-    incr spare_flops
-  } else {
-    lappend scan_flops $inst
+    set clock_net [pin_net $inst CLK]
+    set clock_driver [expr {[info exists driver($clock_net)] ? [lindex $driver($clock_net) 0] : ""}]
+    if {$clock_driver eq "" || [string match sg13g2_tie* $cell_of($clock_driver)]} {
+      incr spare_flops
+      continue
+    }
+    incr used_spares
   }
+  lappend scan_flops $inst
 }
 puts "note  spare flops, counted apart from the chains: $spare_flops"
+puts "note  spare flops in use, counted as registers: $used_spares"
 
 array set chain_of {}
 set traced {}

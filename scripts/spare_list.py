@@ -3,7 +3,10 @@
 # ============================================================================
 
 # Usage: openroad -python -exit scripts/spare_list.py FINAL.odb OUT.rst RUN
+# Environment: SPARES_USED (optional), the spares_used.txt of a metal-only
+# ECO.
 
+import os
 import re
 import sys
 from collections import defaultdict
@@ -16,6 +19,11 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 core = block.getCoreArea()
 run = sys.argv[3] if len(sys.argv) > 3 else "the run given"
+
+in_use = set()
+if os.environ.get("SPARES_USED"):
+    with open(os.environ["SPARES_USED"]) as stream:
+        in_use = {line.split()[0] for line in stream if line.strip()}
 
 groups = defaultdict(list)
 for inst in block.getInsts():
@@ -31,13 +39,17 @@ for index in sorted(groups):
     x0 = min(box.xMin() for box in boxes)
     y0 = min(box.yMin() for box in boxes)
     x1 = max(box.xMax() for box in boxes)
-    used = sum(1 for inst in groups[index] if not inst.isDoNotTouch() and "_flop_" not in inst.getName())
+    prefix = "spare_g%03d_" % index
+    roles = sorted(inst.getName()[len(prefix):] for inst in groups[index] if inst.getName() in in_use)
     orient = groups[index][0].getOrient()
     rows.append(("spare_g%03d" % index, "%.2f" % ((x0 - core.xMin()) / dbu), "%.2f" % ((y0 - core.yMin()) / dbu),
                  "%.2f" % ((x1 - x0) / dbu), orient, "%d" % len(groups[index]),
-                 "%d" % used))
+                 "%d" % len(roles), ", ".join(roles) or "-"))
+missing = in_use - {inst.getName() for cells in groups.values() for inst in cells}
+if missing:
+    sys.exit("spare_list: listed as used but not in the database: " + ", ".join(sorted(missing)))
 
-header = ("Group", "x (um)", "y (um)", "Length (um)", "Orient", "Cells", "Used")
+header = ("Group", "x (um)", "y (um)", "Length (um)", "Orient", "Cells", "Used", "Cells in use")
 widths = [max(len(header[k]), max(len(row[k]) for row in rows)) for k in range(len(header))]
 rule = "  ".join("=" * width for width in widths)
 
@@ -52,10 +64,11 @@ with open(sys.argv[2], "w") as out:
     out.write(".. " + "=" * 76 + "\n\n")
     out.write(".. Written by make spare-list from the final database of run %s.\n\n" % run)
     out.write("The spare groups in the final database of run %s are listed below, with the lower left corner of each\n"
-              "group in core coordinates. Every group is one row of the cells of Section 8.5 of the specification,\n"
-              "and Used counts the gates and ties that have lost ``dont_touch`` to an ECO (the flops carry none).\n\n" % run)
+              "group in core coordinates. Every group is one row of the cells of Section 8.5 of the specification.\n"
+              "Used counts the cells that a metal-only ECO has put to use, which are named by their role in the\n"
+              "last column. Every other cell of a group is free, with its inputs on the group's ties.\n\n" % run)
     out.write(rule + "\n" + line(header) + "\n" + rule + "\n")
     for row in rows:
         out.write(line(row) + "\n")
     out.write(rule + "\n")
-print("spare_list: %d groups written to %s" % (len(rows), sys.argv[2]))
+print("spare_list: %d groups written to %s, %d cells in use" % (len(rows), sys.argv[2], len(in_use)))
