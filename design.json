@@ -64,7 +64,8 @@
       "+test=ring_tables +seed=8",
       "+test=mbist +seed=9",
       "+test=errors +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=error_mask +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
