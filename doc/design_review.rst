@@ -8,7 +8,7 @@ Staurolite-ROC Design Review
 The architecture was reviewed before design work by working concrete cases through it: area and pad counts against
 the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R10 come from the review of the first architecture and C1 to C5 from a second review of the
-plan. Each finding, its severity, the fix made to the architecture (or the reason for none) and the test or run
+plan. G1 to G3 come from the review of release 1.2, ahead of its metal-only ECO. Each finding, its severity, the fix made to the architecture (or the reason for none) and the test or run
 that covers it are listed below.
 
 ===  ======================================  ========  ======================================  ========================
@@ -107,6 +107,23 @@ C5   The number of pix_sclk cycles from      serious   The interface fixes the s
      RTL could agree on one reading while              pix_sclk cycles that the pixel chip     to match, every frame
      the pixel chip follows another.                   may take before its first bit, so the   checked
                                                        receivers follow the chip's own delay.
+G1   From release 1.1 to 1.2 the clock       minor     Cause found: the spare groups are       tree reports of F21 and
+     network's power fell from 6.46 to                 fixed before global placement, which    F23, run record of
+     5.81 mW and the ``buf_16`` count from             moved the registers. The correction     release 1.3, Section 8
+     140 to 106 (147 to 109 with dummy                 pipe's stage clocks and ``regs_clk``
+     loads) on the same tree plan, and the             came out in tighter clusters, so the
+     record gave no cause.                             slew repair after the tree upsized 388
+                                                       buffers instead of 436 and added 111
+                                                       clock-pin buffers instead of 188.
+G2   Run F23 was stopped and resumed at a    moderate  ``make eco-base`` rebuilds release 1.2  run record of release
+     second commit, so release 1.2's                   at its commit in a git worktree. The    1.3, Section 2
+     database had never been built in one              rebuild's final database, netlist and
+     run, yet release 1.3 is an ECO on it.             DEF equal F23's byte for byte, and no
+                                                       mask of the chip GDS differs.
+G3   The clock-spread fix of run F24 put     moderate  None in release 1.3: a metal-only ECO   ``runs/spares.rst``,
+     1.46 ns of hold delay on a launch net             cannot change the clock tree. The fix   Section 3 (open)
+     that the frame-buffer collision path              stays open.
+     shares, and missed setup by 0.033 ns.
 ===  ======================================  ========  ======================================  ========================
 
 2. Checked and Found Sound

@@ -33,9 +33,11 @@ eco_connect spare_g061_mux2 A1 eco_mask0
 eco_connect spare_g061_mux2 S  u_core/u_regs/_0224_
 eco_connect spare_g061_mux2 X  eco_mask0_next
 
-# Scan: the flop joins pipe_hold's chain between pipe_hold and u_regs/_1910_,
-# on pipe_hold's scan enable net.
-eco_connect    spare_g061_flop_0 SCE u_core/net14028
+# Scan: the flop joins pipe_hold's chain between pipe_hold and u_regs/_1910_.
+# Its scan enable is the SWAP_DELAY flops' branch (u_core/net14033), since
+# pipe_hold's branch runs on Metal4 and Metal5, which the fix leaves alone
+# where it can.
+eco_connect    spare_g061_flop_0 SCE u_core/net14033
 eco_connect    spare_g061_flop_0 SCD u_core/pipe_hold
 eco_disconnect u_core/u_regs/_1910_ SCD u_core/pipe_hold
 eco_connect    u_core/u_regs/_1910_ SCD eco_mask0
@@ -119,12 +121,21 @@ eco_connect    u_core/u_regs/_1738_ C eco_read3
 # ----------------------------------------------------------------------------
 
 # roc_regs.sv:75 and 145: bit 0 of the ID is now 0 and bit 1 is 1. The ID
-# select (u_regs/net7850, address 0x00) leaves bit 0's a221oi for the
-# group's free tie, and joins bit 1's NAND4 through a NOR2 that adds it to
-# the term of u_regs/_1757_: Y = ~(~term | id) = term_n & ~id.
-eco_disconnect u_core/u_regs/_1769_ C1 u_core/u_regs/net7850
-eco_connect    u_core/u_regs/_1769_ C1 spare_g061_low_0
+# select is taken from u_regs/_0175_ (address 0x00), ahead of its buffer,
+# whose net runs on Metal4 and Metal5. Bit 0's a221oi output _0454_ is 0
+# whenever the select is high, and no other term of it can be selected
+# then, so an XOR with the select clears the ID term: C = _0454_ ^ id.
+eco_net        eco_id0
+eco_cut        spare_g061_xor2 A
+eco_cut        spare_g061_xor2 B
+eco_disconnect u_core/u_regs/_1770_ C u_core/u_regs/_0454_
+eco_connect    spare_g061_xor2 A u_core/u_regs/_0454_
+eco_connect    spare_g061_xor2 B u_core/u_regs/_0175_
+eco_connect    spare_g061_xor2 X eco_id0
+eco_connect    u_core/u_regs/_1770_ C eco_id0
 
+# Bit 1's NAND4 takes the select through a NOR2 that adds it to the term of
+# u_regs/_1757_: Y = ~(~term_n | id) = term_n & ~id.
 eco_net        eco_id1_term
 eco_net        eco_id1
 eco_cut        spare_g061_inv_1 A
@@ -133,7 +144,7 @@ eco_connect    spare_g061_inv_1 Y eco_id1_term
 eco_cut        spare_g061_nor2 A
 eco_cut        spare_g061_nor2 B
 eco_connect    spare_g061_nor2 A eco_id1_term
-eco_connect    spare_g061_nor2 B u_core/u_regs/net7850
+eco_connect    spare_g061_nor2 B u_core/u_regs/_0175_
 eco_connect    spare_g061_nor2 Y eco_id1
 eco_disconnect u_core/u_regs/_1759_ C u_core/u_regs/_0443_
 eco_connect    u_core/u_regs/_1759_ C eco_id1
@@ -172,19 +183,18 @@ eco_stage spare_g064_buf4  {A}    X eco_mask1_delay_8   eco_mask1_delay_9
 eco_stage spare_g064_inv_1 {A}    Y eco_mask1_delay_9   eco_mask1_delay_10
 eco_stage spare_g064_ao21  {B1}   Y eco_mask1_delay_10  eco_mask1_delayed
 
-# Bit 0: spare_g061 beside the flop, then spare_g072, the next group
-# beside the tim_error flop
-eco_stage spare_g061_xor2  {A}    X eco_mask0           eco_mask0_delay_1
-eco_stage spare_g061_buf4  {A}    X eco_mask0_delay_1   eco_mask0_delay_2
-eco_stage spare_g061_inv_0 {A}    Y eco_mask0_delay_2   eco_mask0_delay_3
-eco_stage spare_g061_nand2 {A B}  Y eco_mask0_delay_3   eco_mask0_delay_4
-eco_stage spare_g072_xor2  {A}    X eco_mask0_delay_4   eco_mask0_delay_5
-eco_stage spare_g072_mux2  {A0}   X eco_mask0_delay_5   eco_mask0_delay_6
-eco_stage spare_g072_buf4  {A}    X eco_mask0_delay_6   eco_mask0_delay_7
-eco_stage spare_g072_inv_0 {A}    Y eco_mask0_delay_7   eco_mask0_delay_8
-eco_stage spare_g072_nand2 {A B}  Y eco_mask0_delay_8   eco_mask0_delay_9
-eco_stage spare_g072_inv_1 {A}    Y eco_mask0_delay_9   eco_mask0_delay_10
-eco_stage spare_g072_nor2  {A}    Y eco_mask0_delay_10  eco_mask0_delayed
+# Bit 0: three stages in spare_g061 beside the flop, whose XOR2 serves the
+# ID, then seven in spare_g072, the next group beside the tim_error flop
+eco_stage spare_g061_buf4  {A}    X eco_mask0           eco_mask0_delay_1
+eco_stage spare_g061_inv_0 {A}    Y eco_mask0_delay_1   eco_mask0_delay_2
+eco_stage spare_g061_nand2 {A B}  Y eco_mask0_delay_2   eco_mask0_delay_3
+eco_stage spare_g072_xor2  {A}    X eco_mask0_delay_3   eco_mask0_delay_4
+eco_stage spare_g072_mux2  {A0}   X eco_mask0_delay_4   eco_mask0_delay_5
+eco_stage spare_g072_buf4  {A}    X eco_mask0_delay_5   eco_mask0_delay_6
+eco_stage spare_g072_inv_0 {A}    Y eco_mask0_delay_6   eco_mask0_delay_7
+eco_stage spare_g072_nand2 {A B}  Y eco_mask0_delay_7   eco_mask0_delay_8
+eco_stage spare_g072_inv_1 {A}    Y eco_mask0_delay_8   eco_mask0_delay_9
+eco_stage spare_g072_nor2  {A}    Y eco_mask0_delay_9   eco_mask0_delayed
 
 # ----------------------------------------------------------------------------
 # tim_error: the mask gates at its last OR, u_timing/_422_

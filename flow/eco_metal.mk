@@ -22,6 +22,7 @@ ECO_BASE    ?= $(RESULTS)
 ECO_EDITS   ?= eco/empty.tcl
 ECO_VARIANT ?= eco
 ECO_SYNTH   ?=
+ECO_TOP_LAYER ?= Metal5
 ECO_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
 ECO_RESULTS  := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
@@ -30,7 +31,7 @@ ECO_LOGS     := $(WORK)/logs/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
 ECO_GDS_WORK := $(WORK)/gds_$(ECO_VARIANT)
 ECO_CHIP_GDS := $(ECO_RESULTS)/roc_chip_final.gds
 
-.PHONY: eco-metal eco-layers-check eco-signoff
+.PHONY: eco-metal eco-layers-check eco-signoff eco-masks eco-wire eco-paths
 
 # ----------------------------------------------------------------------------
 # ECO stage
@@ -53,7 +54,7 @@ eco-metal:
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	if [ -n "$(ECO_SYNTH)" ]; then cp $(ECO_SYNTH) $(ECO_RESULTS)/1_2_yosys.v; \
 	elif [ -f $(ECO_BASE)/1_2_yosys.v ]; then cp $(ECO_BASE)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v; fi
-	env ROC_HOME=$(CURDIR) NUM_CORES=$(NUM_CORES) \
+	env ROC_HOME=$(CURDIR) NUM_CORES=$(NUM_CORES) ECO_METAL_TOP_LAYER=$(ECO_TOP_LAYER) \
 	  ECO_METAL_IN=$(abspath $(ECO_BASE))/6_final.odb ECO_METAL_EDITS=$(abspath $(ECO_EDITS)) \
 	  ECO_METAL_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_METAL_REPORTS=$(ECO_REPORTS) \
 	  openroad -no_init -exit flow/eco_metal.tcl > $(ECO_LOGS)/6_0_eco_metal.log 2>&1 || \
@@ -99,3 +100,41 @@ eco-layers-check:
 eco-signoff:
 	$(SIGNOFF) run signoff/roc_chip_eco.toml -D results=$(ECO_RESULTS) \
 	  -D base=$(ECO_BASE) --out build/signoff/$(DESIGN)_$(ECO_VARIANT)
+
+# ----------------------------------------------------------------------------
+# Masks that differ
+# ----------------------------------------------------------------------------
+
+# Every GDS layer of the chip is compared by XOR with the start's, routing
+# layers and fill included, for the hand-off notes
+eco-masks:
+	$(ECO_PYTHON) scripts/eco_mask_diff.py $(ECO_BASE)/roc_chip_final.gds $(ECO_CHIP_GDS) \
+	  --threads $(NUM_CORES) > $(ECO_REPORTS)/masks.txt 2>&1; status=$$?; \
+	  cat $(ECO_REPORTS)/masks.txt; test $$status -eq 0 && grep -q '^ECO-MASKS [0-9]' $(ECO_REPORTS)/masks.txt
+
+# Wire of the rerouted nets by layer, before and after
+eco-wire:
+	openroad -python -exit scripts/eco_wire_report.py $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_final.odb \
+	  $(ECO_LOGS)/6_0_eco_metal.log > $(ECO_REPORTS)/wire.txt 2>&1; status=$$?; \
+	  grep -v -E '^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039)' $(ECO_REPORTS)/wire.txt; \
+	  test $$status -eq 0 && grep -q '^ECO-WIRE DONE' $(ECO_REPORTS)/wire.txt
+
+# Slack through every spare in use, and clock slew and arrival on the leaf
+# nets that gained a spare flop, at the slow and fast corners. The start and
+# the ECO are both read with the flow's own SPEF, so that the leaves compare
+# like for like.
+ECO_LEAVES ?= clknet_5_28__leaf_u_core/regs_clk clknet_5_31__leaf_u_core/regs_clk
+
+eco-paths:
+	for corner in slow fast; do \
+	  for side in base eco; do \
+	    if [ $$side = base ]; then folder=$(abspath $(ECO_BASE)); spares=""; \
+	    else folder=$(ECO_RESULTS); spares=$(ECO_REPORTS)/spares_used.txt; fi; \
+	    ECO_CORNER=$$corner ECO_ODB=$$folder/6_final.odb ECO_SPEF=$$folder/6_final.spef \
+	      ECO_SDC=constraints/roc_chip_func.sdc ECO_SPARES=$$spares ECO_LEAVES="$(ECO_LEAVES)" \
+	      openroad -no_init -exit scripts/report_eco_paths.tcl > $(ECO_REPORTS)/paths_$${side}_$$corner.txt 2>&1; \
+	    grep -q "^ECO-PATHS DONE $$corner" $(ECO_REPORTS)/paths_$${side}_$$corner.txt || \
+	      { tail -3 $(ECO_REPORTS)/paths_$${side}_$$corner.txt; exit 1; }; \
+	  done; \
+	done
+	grep -h -v -E '^(\[|OpenROAD|Features|This program|Components)' $(ECO_REPORTS)/paths_eco_slow.txt

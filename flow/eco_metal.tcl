@@ -223,7 +223,11 @@ proc eco_chain {spare_name after_name} {
 # Edits
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# The changed nets may be kept below Metal5 (ECO_METAL_TOP_LAYER) in the
+# global route, so that fewer masks change. Unchanged nets keep their wires.
+set top_layer [expr {[info exists ::env(ECO_METAL_TOP_LAYER)] ? $::env(ECO_METAL_TOP_LAYER) : "Metal5"}]
+record top_layer $top_layer
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 source $::env(ROC_HOME)/flow/pre_grt.tcl
 global_route -start_incremental
 
@@ -290,6 +294,11 @@ foreach name [lsort [dict keys $eco_nets]] {
 record nets_rerouted $rerouted
 
 global_route -end_incremental
+
+# The detailed router checks every net's guides against the layer range,
+# and unchanged nets have guides up to Metal5 (DRT-0155), so the range is
+# set back. The changed nets keep their guides below the top layer.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 lap incremental_route
 
 # ----------------------------------------------------------------------------

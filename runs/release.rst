@@ -119,3 +119,21 @@ Mutants 7, 16 and 20 are caught by the probes of the second build of ``roc_tb`` 
 watch the clock gates and the macro pins. Sign-off's design check does not let the main testbench reach inside the
 chip, and a release does not count the second build. The tool's equivalence and set-aside analysis decided
 mutants 0, 4 and 15 in this run, and left the five above undecided.
+
+For release 1.3 the testbench was open to change, and mutants 14 and 29 were examined again for a test at the
+pins. A mutants run of the twelve-run bench while it was written (``signoff --only
+lock,design,bench,coverage,mutants``) drew the same mutants and caught 28 of 30 with both builds (control 20 of 20),
+with 14 and 29 the only survivors. No port-level test was found for either, for the reasons below, so the miss stays listed.
+
+- Mutant 14 can only keep one lane k above 0 from being picked when the band's round-robin pick wraps around. That
+  pick is used only when no lane after the last one served is asking. All lanes push in the same cycles, since the
+  pixel inputs shift in lockstep, so every sweep serves each asking lane once and a wrap comes only after lane 15,
+  when all lanes hold equal counts and lane 0 wins. Pipe hold and overflow even out before the wrap as well, and
+  both resets and an initialization clear all lanes together. No input sequence at the pins leaves lanes 0 to k-1
+  empty while lane k has data at a wrap.
+- Mutant 29 can differ from the design only while the core reset is active. The register's input is then 0, since
+  every term of it comes from a register cleared by the same reset, so it loads 0 at the first clock edge of the
+  reset, and the gate's open-in-reset term masks its value until the cycle before the release. What is left is a
+  core reset with no ``core_clk`` edge inside it, which needs ``test_mode`` and an ``rst_n`` pulse shorter than one
+  core cycle, against the 200 ns minimum of the integration notes, and even then adds one packer clock edge on
+  reset state.

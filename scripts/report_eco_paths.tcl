@@ -51,7 +51,7 @@ proc ns {value} {
   if {![string is double -strict $value] || abs($value) > 1e6} {
     return "-"
   }
-  return [format %+.3f [expr {$value * 1e9}]]
+  return [format %+.3f $value]
 }
 
 # Worst setup and hold slack through the output of each spare in use
@@ -83,13 +83,22 @@ if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
 }
 
 # Slew and arrival at every sink of the named clock leaf nets
+# A tree net's name holds an escaped hierarchy divider
 foreach leaf $::env(ECO_LEAVES) {
-  set net [get_nets $leaf]
-  puts "leaf $leaf"
-  foreach pin [lsort [get_full_name [get_pins -of_objects $net -filter "direction == input"]]] {
-    set object [get_pins $pin]
-    puts [format "  %-52s slew %s arrival %s" $pin [ns [get_property $object slew_max]] \
-            [ns [get_property $object arrival_max_rise]]]
+  set net [get_nets -quiet $leaf]
+  if {$net eq ""} {
+    set net [get_nets -quiet [string map {/ \\/} $leaf]]
   }
+  if {$net eq ""} {
+    puts "ECO-PATHS FAIL no net $leaf"
+    exit 1
+  }
+  puts "leaf $leaf"
+  set lines {}
+  foreach object [get_pins -of_objects $net -filter "direction == input"] {
+    lappend lines [format "  %-52s slew %s arrival %s" [get_full_name $object] \
+                     [ns [get_property $object slew_max]] [ns [get_property $object arrival_max_rise]]]
+  }
+  puts [join [lsort $lines] \n]
 }
 puts "ECO-PATHS DONE $corner"
