@@ -140,3 +140,25 @@ VSS   slow      4.842 mV (0.448%)       core_clk register clock buffer, (1924.1,
 
 Both rails stay well inside the 2% limit. The VSS drop is higher than in F21 (0.353%) at one clock buffer in the
 spine beside the frame macros, near no supply pad.
+
+6. Release 1.3 (Run F26)
+========================
+
+Release 1.3 is the metal-only ECO of F23, with 35 spare cells in use. ``make power-check`` on F26's final database
+and its SPEF gives the figures below.
+
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+Run         Corner    Total   Cells       Internal  Switching  Leakage  Clock   Macros  Pads    Share
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+Full load   typical   58.84   15.19       9.56      5.61       0.012    5.81    18.59   25.07   100%
+Idle        typical   7.25    1.69        0.93      0.75       0.012    1.36    0.014   5.55    11.1%
+Partial     typical   31.12   8.07        5.12      2.94       0.012    3.55    8.78    14.27   53.2%
+Full load   slow      47.33   12.62       8.12      4.45       0.055    4.57    14.27   20.44   100%
+Idle        slow      5.97    1.38        0.73      0.60       0.052    1.08    0.067   4.53    10.9%
+Partial     slow      25.13   6.70        4.31      2.34       0.055    2.79    6.79    11.63   53.1%
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+
+Full-load standard-cell power at the typical corner is 15.185 mW against F23's 15.18 mW, within 0.1%: the
+mask flops are clocked only on ring accesses, and the 5,031 um of new wire carries signals that are static in the
+workloads. ``make ir-map`` on F26 gives the same worst drops as F23 at both corners, at the same instances: VDD
+0.309% and VSS 0.455% at the typical corner, VDD 0.306% and VSS 0.448% at the slow one.

@@ -2,6 +2,32 @@
 Releases
 ========
 
+Release 1.3: Run F26
+====================
+
+Release 1.3 is the layout of run F26, the ``make signoff`` of commit ``b922854`` (``runs/eco_1_3.rst``), the
+metal-only ECO of release 1.2. Its release bars were to be judged by ``signoff run signoff/roc_chip_eco.toml
+--release`` on F26's results in the same checkout. No release run finished in this session:
+
+- The first, started beside F26's own checks and sign-off, was stopped after 60 minutes when the machine's disk
+  filled, which also stopped F26's first ``signoff`` run (Section 9 of the run record). By then it had judged 27
+  checks: 24 passed, routing (the ``top_layer`` tool row) and mutants failed, and LVS ended in an error (the
+  extractor stopped on the full disk). DRC and the record had not finished.
+- The second, started beside F26's second ``signoff`` run and the extra DRC run, was stopped by the project's memory
+  watchdog after 19 minutes, with 14 checks passed, so that the ``signoff`` run of the release could finish.
+
+The first run's mutants item gave:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1985 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+Mutant 0 (``bus_men`` of frame macro 3's BIST collar stuck at 1, which changes a macro's select while it is idle) was
+set aside at releases 1.0 to 1.2 and is a survivor here: the tool's set-aside analysis did not decide it in this run,
+which ran beside two other runs. The other five survivors are those of Section 2. The release bars therefore stay
+open, as at releases 1.0 to 1.2, and a release run of release 1.3 on its own remains to be done.
+
 Release 1.2: Run F23
 ====================
 

@@ -89,6 +89,14 @@ F24    ``make signoff`` at ``a3f2ab2`` (V2's tree),        ECO route   -0.033   
 F23    ``make signoff`` at ``1ce6b6f``, resumed at         sign-off    +0.396    0          0      0         0    54.4%   spares.rst
        ``778d6e8`` (release 1.2)
 D2     F23's chip GDS, kit's extra rule sets on            DRC         -         -          -      -         0    -       spares.rst
+F25    ``make eco-base`` at ``daf08ed``: release 1.2       GDS         +0.396    0          0      0         0    54.4%   eco_1_3.rst
+       rebuilt at ``778d6e8``, equal to F23
+E5     first edit list of release 1.3 on F23's database    ECO route   -         -          -      -         0    -       eco_1_3.rst
+E6     E5 with the NAND4 pin corrected                     sign-off    +0.331    0          0      -         0    54.4%   eco_1_3.rst
+E7     E6, changed nets on Metal2 and Metal3               ECO route   -         -          -      -         0    -       eco_1_3.rst
+E8     E7, ID select and scan enable off Metal5 nets       sign-off    +0.382    0          0      -         0    54.4%   eco_1_3.rst
+E9     E8, detailed route held to Metal2 and Metal3        ECO route   -         -          -      -         13   -       eco_1_3.rst
+F26    ``make signoff`` at ``b922854`` (release 1.3)       sign-off    +0.382    0          0      -         0    54.4%   eco_1_3.rst
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
@@ -101,4 +109,7 @@ the flow's extraction after its ECO setup step, X10's DRC figure from the kit's 
 (GRT-0183), which the next commit fixed. F2's area is from the final database; F1's was not measured after
 placement (53.4%). D1 and D2 count the markers of the kit's extra rule sets, V0 and V2 the fast-corner hold misses
 of their global route, P10's slack is from its tree step, and F24's from the ECO's view of its slow-corner hold step,
-which equals sign-off's on F21 and F23. F23's area is sign-off's, spare groups included.
+which equals sign-off's on F21 and F23. F23's area is sign-off's, spare groups included. F25's figures are F23's,
+since its final database is the same file. E5 to E9 and F26 are metal-only ECOs on release 1.2's database: their
+DRC figure is the detailed router's count after the ECO route (E9 was stopped), and E6, E8 and F26 give sign-off's
+slack.
