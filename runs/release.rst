@@ -7,7 +7,7 @@ Release 1.3: Run F26
 
 Release 1.3 is the layout of run F26, the ``make signoff`` of commit ``b922854`` (``runs/eco_1_3.rst``), the
 metal-only ECO of release 1.2. Its release bars were to be judged by ``signoff run signoff/roc_chip_eco.toml
---release`` on F26's results in the same checkout. No release run finished in this session:
+--release`` on F26's results in the same checkout. No release run has finished:
 
 - The first, started beside F26's own checks and sign-off, was stopped after 60 minutes when the machine's disk
   filled, which also stopped F26's first ``signoff`` run (Section 9 of the run record). By then it had judged 27
