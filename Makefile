@@ -20,7 +20,7 @@ ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: all ci lock bench model-test synth floorplan place early cts route eco final scan-order-test \
         floorplan-check clock-gating-check four-state-check tm2-spacing-check \
         scan-flush-check four-state-netlist-check power-check sram-clock-check signal-layers-check spare-check \
-        handoff ir-map signoff signoff-flat clean
+        handoff ir-map signoff clean
 
 all: place
 
@@ -273,39 +273,17 @@ tm2-spacing-check:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.3 is the metal-only ECO of release 1.2. Its base is rebuilt at
-# the release 1.2 commit (make eco-base), the changed RTL is synthesised
-# for the comparison of equiv, and the edit list is applied to the base
-# (make eco-metal). The own checks then run on the ECO's results, each miss
-# standing in signoff/pending, and then every check of signoff on the ECO
-# configuration, which records the run's main figures in runs/signoff.csv.
+# A full implementation of the checkout's RTL: the flow to the final
+# database and the chip GDS, the own checks, each miss standing in
+# signoff/pending, and every check of signoff, which records the run's main
+# figures in runs/signoff.csv.
 OWN_CHECKS := four_state=four-state-netlist-check scan_flush=scan-flush-check power=power-check \
               tm2_spacing=tm2-spacing-check sram_clock=sram-clock-check signal_layers=signal-layers-check \
               spares=spare-check
 
-RELEASE_EDITS   := eco/error_mask.tcl
-RELEASE_VARIANT := eco_1_3
-RELEASE_RESULTS := $(WORK)/results/ihp-sg13g2/$(DESIGN)/$(RELEASE_VARIANT)
-RELEASE_REPORTS := $(WORK)/reports/ihp-sg13g2/$(DESIGN)/$(RELEASE_VARIANT)
-RELEASE_ARGS    := ECO_BASE=$(ECO_BASE_RESULTS) ECO_EDITS=$(RELEASE_EDITS) ECO_VARIANT=$(RELEASE_VARIANT) ECO_TOP_LAYER=Metal3 \
-                   ECO_SYNTH=$(RESULTS)/1_2_yosys.v
-RELEASE_CHECKS  := $(RELEASE_ARGS) FINAL_ODB=$(RELEASE_RESULTS)/6_final.odb \
-                   FINAL_SPEF=$(RELEASE_RESULTS)/6_final.spef FINAL_NETLIST=$(RELEASE_RESULTS)/6_final.v \
-                   FINAL_DEF=$(RELEASE_RESULTS)/6_final.def CHIP_GDS=$(RELEASE_RESULTS)/roc_chip_final.gds \
-                   SPARES_USED=$(RELEASE_REPORTS)/spares_used.txt
-
-signoff: eco-base synth
-	$(MAKE) --no-print-directory $(RELEASE_ARGS) eco-metal
-	MAKE_ARGS="$(RELEASE_CHECKS)" scripts/own_checks.sh $(OWN_CHECKS) eco_layers=eco-layers-check; own=$$?; \
-	  $(SIGNOFF) run signoff/roc_chip_eco.toml -D results=$(RELEASE_RESULTS) -D base=$(ECO_BASE_RESULTS) \
-	    --record; status=$$?; \
-	  test $$own -eq 0 && test $$status -eq 0
-
-# A full implementation of the checkout's RTL, with the flat chip's
-# configuration. It is not release 1.3, whose layout is release 1.2's.
-signoff-flat: final chip-gds
+signoff: final chip-gds
 	scripts/own_checks.sh $(OWN_CHECKS); own=$$?; \
-	  $(SIGNOFF) run $(CONFIG) --out build/signoff/roc_chip_flat; status=$$?; \
+	  $(SIGNOFF) run $(CONFIG) --record; status=$$?; \
 	  test $$own -eq 0 && test $$status -eq 0
 
 clean:

@@ -16,7 +16,9 @@ set_case_analysis 1 [get_ports test_scan_en]
 
 # Hold rst_n high because the tester keeps it released during shift, and with
 # the synchronizers bypassed a low rst_n would clear the chains. Its paths
-# are timed in the functional mode.
+# into the reset synchronizers are timed in the functional mode; the path
+# through the test-mode bypass to the asynchronous reset pins is timed in no
+# mode.
 set_case_analysis 1 [get_ports rst_n]
 
 # ----------------------------------------------------------------------------

@@ -139,8 +139,11 @@ E5   scan_shift      ``test_mode`` and ``test_scan_en``    Shift values of the t
 E6   scan_shift      ``rst_n`` at 1                        The tester keeps ``rst_n`` released   the scan shift simulation through
                                                            during shift. With the synchronizers  every chain, which holds ``rst_n``
                                                            bypassed a low ``rst_n`` would clear  high
-                                                           the chains. Its paths are timed in
-                                                           ``func``.
+                                                           the chains. Its paths into the reset
+                                                           synchronizers are timed in ``func``.
+                                                           The path through the test-mode
+                                                           bypass to the asynchronous reset
+                                                           pins is timed in no mode.
 E7   mbist           ``A_BIST_EN`` at 1 on every macro     The macros take the BIST port. The    sign-off timing of ``mbist`` and
                                                            Liberty has no arc on ``A_BIST_EN``,  ``func``, and the testbench run
                                                            so no path changes.                   mbist

@@ -209,9 +209,11 @@ phase: ``ERROR_MASK`` bit 0 (``CONTROL`` bit 2) keeps ``ERROR.STAGE_OVERFLOW`` o
 bit 1 (``CONTROL`` bit 3) keeps ``ERROR.MARKER_LOST`` off it. ``tim_error`` rises within two ``pix_sclk`` cycles of
 the event that sets an unmasked bit, or of the ring write that clears the mask bit of a set bit. It falls within two
 ``pix_sclk`` cycles of the ring write or the initialization that clears the last unmasked bit, or of the ring write
-that masks it. ``ERROR.STAGE_OVERFLOW`` is set when a pixel finds its lane's staging full. That pixel is lost, so
-the rows of that frame never all complete and its link output can stop part-way. Such a frame is ended only by an
-initialize request, which is the expected answer of the timing system to ``tim_error``. ``ERROR.MARKER_LOST`` does
+that masks it. ``ERROR.STAGE_OVERFLOW`` is set when a pixel finds its lane's staging full. That pixel is lost, and the
+lane takes no further pixel until the next initialization, so that no later pixel takes its place. Those later pixels
+are lost without a new event. The rows of that frame never all complete and its link output can stop part-way. Such a frame is
+ended only by an initialize request, which is the expected answer of the timing system to ``tim_error``. No later
+frame is sent before that initialization. ``ERROR.MARKER_LOST`` does
 not disturb the running frame.
 
 The mask acts on ``tim_error`` alone: ``ERROR`` and ``OVERFLOW_LANES`` record every event whatever the mask, and a
@@ -253,12 +255,13 @@ is sampled high at edge I0 after a low sample, or high at the first sample after
 Edge or cycle                  Event
 =============================  ====================================================================================
 I0                             ``tim_init_req`` sampled high
-from I1                        ``tim_init_ack`` high, ``tim_busy`` high. No further link word of any frame not yet
-                               completely sent, and ``lnk_valid`` stays low until the header of frame 1
+from I1                        ``tim_init_ack`` high, ``tim_busy`` high, frame counter 0. No further link word of
+                               any frame not yet completely sent, and ``lnk_valid`` stays low until the header of
+                               frame 1
 clear start C                  I1 when no shift and no MBIST run is in progress. Otherwise the edge after the last
                                bit of the shift is captured (E6147), or the edge after the MBIST run ends
-C to C + 16                    the frame path is held clear for 16 cycles. ``ERROR``, ``OVERFLOW_LANES`` and the
-                               frame counter are cleared, and ``tim_error`` falls
+C to C + 16                    the frame path is held clear for 16 cycles. ``ERROR`` and ``OVERFLOW_LANES`` are
+                               cleared, and ``tim_error`` falls
 C + 16                         ``tim_init_ack`` low (it has been high for at least 16 cycles)
 L                              ``tim_init_req`` sampled low, at or after C + 16 in normal use
 L + 1                          ``tim_busy`` low. The next accepted marker starts frame 1
@@ -574,6 +577,10 @@ Frame buffer reader and writer                    Always in different macros in 
                                                   row behind, bank = r[1:0]). If both ever address one macro in one
                                                   cycle, the write goes first and the read is issued again in the
                                                   next cycle. No data is lost and the link order is unchanged.
+Frame f + 2 and frame f in one buffer             The pixels of frame f + 2 wait in staging until the last word of
+                                                  frame f has been read from the buffer. They are never written
+                                                  into frame f or counted toward its rows. If frame f never
+                                                  completes, staging overflows (Section 4.3).
 Next frame's header and the running frame         The header of frame N+1 follows the last word of frame N.
 Marker while ``tim_busy`` is high                 The marker is lost and ``ERROR.MARKER_LOST`` is set. The running
                                                   frame, the frame counter and ``pix_swap`` are unchanged.

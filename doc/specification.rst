@@ -324,7 +324,9 @@ row n/4, column 4j + n mod 4. All 32 chains shift together, one bit per ``pix_sc
 every lane at once every 12 ``pix_sclk`` cycles (48 ``core_clk`` cycles). Each lane pushes its completed count into
 its staging FIFO, which is written on ``div4_clk`` and read on ``core_clk``. Both clocks come from ``core_clk``, so the
 FIFO pointers are compared directly and timed by STA. A push into a full FIFO drops the pixel and sets the lane's
-overflow flag.
+overflow flag. The FIFO then takes no push until the next frame clear. Those later pushes are dropped without setting the flag.
+A pixel's row and column come from the lane's count of pops, so a pixel accepted after a gap would take the place of
+the lost one.
 
 Each band select offers its oldest ready lane, taking the lanes in turn from the one after the last served. The pipe
 takes west and south in strict alternation, one pixel per ``core_clk`` cycle, and a band with no candidate in its slot
@@ -337,7 +339,10 @@ Staurolite-ROC Interface, Section 7.3, and in ``model/roc_model.py``.
 
 The gain table and the frame buffer share one layout. Pixel (row r, column c) is in word 32r + c/4, in bits
 [16(c mod 4) +: 16]. The bank is r[1:0] and the address in the bank is {r[6:2], c[6:2]}. Frame f is written to
-buffer f mod 2. Each pixel is one masked write of its 16-bit slot.
+buffer f mod 2. Each pixel is one masked write of its 16-bit slot. Frames f and f + 2 share a buffer, so each buffer
+has a generation bit that steps when the packer releases it, and a lane's head is offered to the band select only
+when bit 10 of the lane's pop count equals the generation of its buffer. The pixels of frame f + 2 therefore wait in
+staging until frame f has been read, and never land in it or count toward its rows.
 
 Row r of a frame is complete when 128(r + 1) pixel writes of that frame have been made. The packer then reads the 32
 words of row r in order, so the reader runs one row behind the writer. Because the bank is r[1:0], reader and writer

@@ -152,28 +152,36 @@ module roc_core #(
     logic [31:0][11:0] head_count;
     logic [31:0][8:0]  head_index;
     logic [31:0]       head_buffer;
+    logic [31:0]       head_generation;
+    logic [31:0]       head_ready;
     logic [31:0]       head_pop;
+    logic [1:0]        buffer_generation;
 
     for (genvar lane = 0; lane < 32; lane++) begin : g_lane
         roc_lane_rx #(
             .STAGE_DEPTH (STAGE_DEPTH)
         ) u_lane_rx (
-            .div4_clk       (lanes_div4_clk),
-            .clk            (lanes_clk),
-            .rst_n          (core_rst_n),
-            .frame_clear    (frame_clear),
-            .test_scan_en   (test_scan_en),
-            .pix_din        (pix_din[lane]),
-            .shift_active   (shift_active),
-            .pixel_done     (pixel_done),
-            .overflow_clear (error_clear[0]),
-            .overflow       (lane_overflow[lane]),
-            .head_valid     (head_valid[lane]),
-            .head_count     (head_count[lane]),
-            .head_index     (head_index[lane]),
-            .head_buffer    (head_buffer[lane]),
-            .pop            (head_pop[lane])
+            .div4_clk        (lanes_div4_clk),
+            .clk             (lanes_clk),
+            .rst_n           (core_rst_n),
+            .frame_clear     (frame_clear),
+            .test_scan_en    (test_scan_en),
+            .pix_din         (pix_din[lane]),
+            .shift_active    (shift_active),
+            .pixel_done      (pixel_done),
+            .overflow_clear  (error_clear[0]),
+            .overflow        (lane_overflow[lane]),
+            .head_valid      (head_valid[lane]),
+            .head_count      (head_count[lane]),
+            .head_index      (head_index[lane]),
+            .head_buffer     (head_buffer[lane]),
+            .head_generation (head_generation[lane]),
+            .pop             (head_pop[lane])
         );
+
+        // A head waits while its buffer still holds the frame two before it
+        assign head_ready[lane] = head_valid[lane] &&
+                                  (head_generation[lane] == buffer_generation[head_buffer[lane]]);
     end
 
     // ------------------------------------------------------------------------
@@ -202,7 +210,7 @@ module roc_core #(
         .rst_n         (core_rst_n),
         .frame_clear   (frame_clear),
         .test_scan_en  (test_scan_en),
-        .head_valid    (head_valid[15:0]),
+        .head_valid    (head_ready[15:0]),
         .head_count    (head_count[15:0]),
         .head_index    (head_index[15:0]),
         .head_buffer   (head_buffer[15:0]),
@@ -223,7 +231,7 @@ module roc_core #(
         .rst_n         (core_rst_n),
         .frame_clear   (frame_clear),
         .test_scan_en  (test_scan_en),
-        .head_valid    (head_valid[31:16]),
+        .head_valid    (head_ready[31:16]),
         .head_count    (head_count[31:16]),
         .head_index    (head_index[31:16]),
         .head_buffer   (head_buffer[31:16]),
@@ -427,40 +435,40 @@ module roc_core #(
     logic        sending;
 
     roc_frame_buf u_frame_buf (
-        .clk            (frame_buf_clk),
-        .macro_clk      (macro_clk),
-        .mbist_clk      (mbist_clk),
-        .rst_n          (core_rst_n),
-        .frame_clear    (frame_clear),
-        .test_scan_en   (test_scan_en),
-        .macro_hold     (macro_hold),
-        .write_valid    (write_valid),
-        .write_buffer   (write_buffer),
-        .write_bank     (write_bank),
-        .write_addr     (write_addr),
-        .write_slot     (write_slot),
-        .write_data     (write_data),
-        .read_buffer    (read_buffer),
-        .read_req       (read_req),
-        .read_row       (read_row),
-        .read_word      (read_word),
-        .read_accept    (read_accept),
-        .read_valid     (read_valid),
-        .read_data      (read_data),
-        .rows_complete  (rows_complete),
-        .frame_release  (frame_release),
-        .stage_overflow (stage_overflow),
-        .bist_en        (bist_en),
-        .bist_men       (bist_men),
-        .bist_wen       (bist_wen),
-        .bist_ren       (bist_ren),
-        .bist_addr      (bist_addr),
-        .bist_data      (bist_write_data),
-        .bist_expect    (bist_expected_data),
-        .bist_clear     (bist_clear),
-        .bist_inject    (bist_inject[11:4]),
-        .bist_fail      (bist_fail[11:4]),
-        .busy           (frame_buf_busy)
+        .clk               (frame_buf_clk),
+        .macro_clk         (macro_clk),
+        .mbist_clk         (mbist_clk),
+        .rst_n             (core_rst_n),
+        .frame_clear       (frame_clear),
+        .test_scan_en      (test_scan_en),
+        .macro_hold        (macro_hold),
+        .write_valid       (write_valid),
+        .write_buffer      (write_buffer),
+        .write_bank        (write_bank),
+        .write_addr        (write_addr),
+        .write_slot        (write_slot),
+        .write_data        (write_data),
+        .read_buffer       (read_buffer),
+        .read_req          (read_req),
+        .read_row          (read_row),
+        .read_word         (read_word),
+        .read_accept       (read_accept),
+        .read_valid        (read_valid),
+        .read_data         (read_data),
+        .rows_complete     (rows_complete),
+        .frame_release     (frame_release),
+        .buffer_generation (buffer_generation),
+        .bist_en           (bist_en),
+        .bist_men          (bist_men),
+        .bist_wen          (bist_wen),
+        .bist_ren          (bist_ren),
+        .bist_addr         (bist_addr),
+        .bist_data         (bist_write_data),
+        .bist_expect       (bist_expected_data),
+        .bist_clear        (bist_clear),
+        .bist_inject       (bist_inject[11:4]),
+        .bist_fail         (bist_fail[11:4]),
+        .busy              (frame_buf_busy)
     );
 
     roc_packer u_packer (

@@ -28,7 +28,7 @@ module roc_frame_buf (
 
   output logic [7:0]  rows_complete,
   input  logic        frame_release,
-  input  logic        stage_overflow,
+  output logic [1:0]  buffer_generation,
 
   input  logic        bist_en,
   input  logic        bist_men,
@@ -267,26 +267,19 @@ module roc_frame_buf (
   assign busy = (|read_select) || spine_valid || read_valid;
 
   // ==========================================================================
-  // Reader and writer never meet in one macro
+  // Buffer generation, one step per release
   // ==========================================================================
 
-  // A staging overflow shifts pixel positions until the next initialization,
-  // so the check is suspended from then on.
-  logic overflow_seen;
-
+  // Frames f and f + 2 share a buffer. A lane's head is taken only when its
+  // generation matches the buffer's, so frame f + 2 waits in staging until
+  // frame f is released and never lands in or counts toward it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overflow_seen <= 1'b0;
+      buffer_generation <= 2'd0;
     end else if (frame_clear) begin
-      overflow_seen <= 1'b0;
-    end else if (stage_overflow) begin
-      overflow_seen <= 1'b1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!overflow_seen && !stage_overflow) begin
-      assert (!collision);
+      buffer_generation <= 2'd0;
+    end else if (frame_release) begin
+      buffer_generation[read_buffer] <= !buffer_generation[read_buffer];
     end
   end
 

@@ -22,6 +22,7 @@ module roc_lane_rx #(
   output logic [11:0] head_count,
   output logic [8:0]  head_index,
   output logic        head_buffer,
+  output logic        head_generation,
   input  logic        pop
 );
 
@@ -97,10 +98,24 @@ module roc_lane_rx #(
   logic                  fifo_full;
   logic                  fifo_empty;
   logic                  write_accept;
+  logic                  closed;
 
   assign fifo_full    = (write_index == read_index) && (write_lap != read_lap);
   assign fifo_empty   = (write_index == read_index) && (write_lap == read_lap);
-  assign write_accept = push_pending && !fifo_full;
+  assign write_accept = push_pending && !fifo_full && !closed;
+
+  // After a lost pixel the FIFO takes nothing until the next frame clear.
+  // Positions come from the pop count, so a later pixel accepted after a
+  // gap would take the lost pixel's place in the frame.
+  always_ff @(posedge div4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed <= 1'b0;
+    end else if (frame_clear) begin
+      closed <= 1'b0;
+    end else if (push_pending && fifo_full) begin
+      closed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge div4_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,8 +174,8 @@ module roc_lane_rx #(
   // Read side on core_clk
   // ==========================================================================
 
-  logic       read_clk;
-  logic [9:0] pop_count;
+  logic        read_clk;
+  logic [10:0] pop_count;
 
   roc_clock_gate u_gate_read (
     .clk         (clk),
@@ -189,10 +204,12 @@ module roc_lane_rx #(
     end
   end
 
-  // Pop count bit 9 flips once per frame, and frame 1 uses buffer 1
-  assign head_valid  = !fifo_empty;
-  assign head_count  = entry[read_index];
-  assign head_index  = pop_count[8:0];
-  assign head_buffer = !pop_count[9];
+  // Pop count bit 9 flips once per frame, and frame 1 uses buffer 1. Bit 10
+  // tells frame f from frame f + 2, which share a buffer.
+  assign head_valid      = !fifo_empty;
+  assign head_count      = entry[read_index];
+  assign head_index      = pop_count[8:0];
+  assign head_buffer     = !pop_count[9];
+  assign head_generation = pop_count[10];
 
 endmodule

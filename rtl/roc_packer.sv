@@ -184,6 +184,32 @@ module roc_packer (
     end
   end
 
+  // A read refused in a collision is issued again in the next cycle
+  logic       refused;
+  logic       refused_buffer;
+  logic [6:0] refused_row;
+  logic [4:0] refused_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refused <= 1'b0;
+    end else begin
+      refused <= read_req && !read_accept && !frame_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refused_buffer <= read_buffer;
+    refused_row    <= read_row;
+    refused_word   <= read_word;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && refused && !frame_clear) begin
+      assert (read_req && (read_buffer == refused_buffer) && (read_row == refused_row) && (read_word == refused_word));
+    end
+  end
+
   // ==========================================================================
   // Landing entries, stored in transmit order
   // ==========================================================================

@@ -114,15 +114,16 @@ module roc_timing (
 
     roc_clock_gate u_gate_count (
         .clk         (clk),
-        .enable      (marker_accept | frame_clear_q | reset_open),
+        .enable      (marker_accept | frame_clear_q | init_request_q | reset_open),
         .test_enable (test_scan_en),
         .gated_clk   (count_clk)
     );
 
+    // Held at zero while the initialize request is high
     always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_count_q <= 24'd0;
-        end else if (frame_clear_q) begin
+        end else if (frame_clear_q || init_request_q) begin
             frame_count_q <= 24'd0;
         end else begin
             frame_count_q <= frame_count_q + 24'd1;
