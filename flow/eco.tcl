@@ -416,6 +416,38 @@ lap place
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
+# The router can stop on a macro pin that has lost its access point
+# (DRT-1231), on a net that the step did not change. That net's wire is
+# destroyed as well and the route is run again, at most four times.
+proc route_detailed {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    set output ""
+    set command [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    if {![catch {tee -variable output $command} message]} {
+      return
+    }
+    if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin_name, whose net is not found"
+    }
+    set net [$iterm getNet]
+    record access_reroute [$net getName]
+    global_route -start_incremental
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    global_route -end_incremental
+  }
+}
+
 set touched [changed_nets $routes 1]
 foreach net $touched {
   set wire [$net getWire]
@@ -435,7 +467,7 @@ if {[llength $touched] == 0} {
   record route_skipped 1
 } else {
   set drc_report $work/${tag}_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  route_detailed $drc_report
 
   # Antenna repair as in the flow's own detailed route. Ahead of it, on a
   # database that is partly routed, repair_antennas read the detailed wires
@@ -446,7 +478,7 @@ if {[llength $touched] == 0} {
     set locked [lock_cells]
     repair_antennas
     unlock_cells $locked
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    route_detailed $drc_report
     incr antenna_rounds
   }
   record antenna_rounds $antenna_rounds
