@@ -416,35 +416,76 @@ lap place
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# The router can stop on a macro pin that has lost its access point
-# (DRT-1231), on a net that the step did not change. That net's wire is
-# destroyed as well and the route is run again, at most four times.
-proc route_detailed {drc_report} {
+# Net of a name as the router prints it, with or without the escapes
+proc find_net_or_pin {kind name} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    set output ""
-    set command [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-    if {![catch {tee -variable output $command} message]} {
-      return
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
     }
-    if {$attempt > 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
-      error $message
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "DRT-1231 on $pin_name, whose net is not found"
-    }
-    set net [$iterm getNet]
-    record access_reroute [$net getName]
-    global_route -start_incremental
+  }
+  return NULL
+}
+
+# Nets are routed again from the global router's guides
+proc reroute_nets {nets} {
+  global_route -start_incremental
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    global_route -end_incremental
+  }
+  global_route -end_incremental
+}
+
+# The router can stop on a macro pin that has lost its access point
+# (DRT-1231), on a net that the step did not change. That net's wire is
+# destroyed as well and the route is run again.
+# It can also end with shorts between a new net and wires of nets that the
+# step left alone, which it does not rip up. The signal nets of each
+# remaining violation are then routed again from their guides, up to three
+# times.
+proc route_detailed {drc_report} {
+  set access_retries 0
+  set violation_rounds 0
+  while {1} {
+    set output ""
+    set command [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+    if {[catch {tee -variable output $command} message]} {
+      if {$access_retries >= 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name]} {
+        error $message
+      }
+      set iterm [find_net_or_pin ITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 on $pin_name, whose net is not found"
+      }
+      record access_reroute [[$iterm getNet] getName]
+      reroute_nets [list [$iterm getNet]]
+      incr access_retries
+      continue
+    }
+
+    set stream [open $drc_report]
+    set names [regexp -all -inline {net:\S+} [read $stream]]
+    close $stream
+    if {[llength $names] == 0 || $violation_rounds >= 3} {
+      return
+    }
+    set nets [dict create]
+    foreach name $names {
+      set net [find_net_or_pin Net [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {[dict size $nets] == 0} {
+      return
+    }
+    incr violation_rounds
+    record violation_reroute_$violation_rounds [dict size $nets]
+    reroute_nets [dict values $nets]
   }
 }
 
