@@ -39,7 +39,7 @@ Port               Dir  Width  Reference       Budget (ns)  Side    Function
 ``ring_din``       in   1      ``ring_clk``    45           north   ring packets in
 ``ring_dout``      out  1      ``ring_clk``    45           north   ring packets out
 ``test_mode``      in   1      static          -            north   0 in operation, 1 selects scan
-``test_scan_en``   in   1      ``core_clk``    16 (scan)    north   0 in operation. Scan shift enable in test mode
+``test_scan_en``   in   1      static          -            north   0 in operation. Scan shift enable in test mode
 =================  ===  =====  ==============  ===========  ======  ====================================================
 
 Every output drives a 5 pF board load. Every ``pix_sclk`` rising edge is also a ``lnk_clk`` rising edge. In a
@@ -152,8 +152,9 @@ header by the gap in front of it, also after a frame that an initialization or a
 frame is 10,925 words. ``CONTROL.PIPE_HOLD`` can stretch a gap inside a frame beyond 64 cycles, so framing is not
 kept while the pipe is held.
 
-At full load the last word of a frame leaves about 24,810 ``core_clk`` cycles after its marker edge, before the next
-marker (Staurolite-ROC Specification, Section 9.5).
+The last word of a frame leaves about 24,810, and at most 25,600, ``core_clk`` cycles after its marker edge at any
+marker spacing while the pipe is not held (Staurolite-ROC Specification, Section 9.5). At full load it leaves before
+the next marker.
 
 4. Timing Port
 ==============
@@ -164,7 +165,8 @@ Section to the Hub-End", the initialization handshake in its Level 1 Framework l
 "Sequence of Steps in the Initialization Process". A section that finds an error raises its error signal, the timing
 system answers with an initialize request, the acknowledge rises when the request is received and falls when the
 initialization is complete, the error drops during the initialization, and the count is held at zero while the
-request is high.
+request is high. ``tim_init_ack`` is high for 16 ``pix_sclk`` cycles when nothing waits, not one turn, so the timing
+system watches it at every ``pix_sclk`` edge.
 
 All timing pins are sampled and launched at rising edges of ``pix_sclk``.
 
@@ -301,7 +303,7 @@ acts on it:
 
 - With hop = 0, status = 00 and op 01 or 10, it executes the access, sets the status and, for a read, replaces the
   data field by the read data (0 on ERROR). A write packet returns with its data unchanged. Op 11 is answered with
-  ERROR.
+  ERROR and its data unchanged.
 - With hop not 0, it decrements hop and changes nothing else.
 - With op 00, or a status other than 00, it forwards the packet unchanged apart from a nonzero hop being decremented.
 
@@ -377,7 +379,9 @@ The fields of ``CONTROL`` are listed below.
 Bit    Field           Reset  Function
 =====  ==============  =====  ============================================================================
 0      ``PIPE_HOLD``   0      1 stops the pipe from taking pixels from either band. Staging then fills and
-                              overflows after about ``STAGE_DEPTH`` x 48 ``core_clk`` cycles of readout
+                              overflows after about ``STAGE_DEPTH`` x 48 ``core_clk`` cycles of readout.
+                              Each lane keeps ``STAGE_DEPTH`` pixels in staging, and each band select one
+                              more of each of up to two lanes. A lane's next pixel is dropped
 3:2    ``ERROR_MASK``  0      bit 2 keeps ``ERROR.STAGE_OVERFLOW`` and bit 3 keeps ``ERROR.MARKER_LOST`` off
                               ``tim_error`` (Section 4.3). ``ERROR`` and ``OVERFLOW_LANES`` record events as
                               when unmasked. Kept by an initialization
@@ -406,12 +410,13 @@ stays set. ``ERROR_MASK`` decides only which bits reach ``tim_error`` (Section 4
 =====  ===================  ======================================================================================
 Bit    Field                Set by
 =====  ===================  ======================================================================================
-0      ``STAGE_OVERFLOW``   a pixel pushed into a full staging FIFO. Clearing it also clears ``OVERFLOW_LANES``
+0      ``STAGE_OVERFLOW``   a pixel that finds its lane's staging full, the first that the lane loses (Section
+                            4.3). Clearing it also clears ``OVERFLOW_LANES``
 1      ``MARKER_LOST``      a marker sampled while ``tim_busy`` is high (Section 4.1)
 =====  ===================  ======================================================================================
 
 ``FRAME_COUNT`` [23:0] holds the number of the latest accepted frame, 0 after a reset or an initialization.
-``OVERFLOW_LANES`` bit j is set when lane j (chain j) drops a pixel, and is cleared with ``ERROR.STAGE_OVERFLOW``.
+``OVERFLOW_LANES`` bit j is set with ``STAGE_OVERFLOW`` by a pixel of lane j (chain j), and is cleared with ``ERROR.STAGE_OVERFLOW``.
 
 The fields of ``TABLE_ADDR`` and ``TABLE_CMD`` are listed below.
 
@@ -431,7 +436,8 @@ Register        Bits    Field        Function
 ==============  ======  ===========  ==========================================================================
 MBIST_CTRL      0       ``START``    write 1 to start a run, reads 0
 MBIST_CTRL      28:16   ``INJECT``   bit 16 + m inverts ``A_DOUT[0]`` of macro m at the compare
-MBIST_RESULT    12:0    ``FAIL``     bit m set when macro m had a mismatch in the last run
+MBIST_RESULT    12:0    ``FAIL``     bit m set when macro m had a mismatch in the last run. During a run
+                                     ``FAIL`` shows the mismatches found so far
 MBIST_RESULT    16      ``DONE``     set at the end of a run, cleared at the start of the next
 MBIST_RESULT    17      ``RUN``      a run is in progress
 ==============  ======  ===========  ==========================================================================
@@ -530,7 +536,8 @@ Staurolite-ROC Specification, Sections 4.1 and 4.5. This section gives what the 
 ---------
 
 ``rst_n`` must be low for at least 200 ns. After it rises, ``pix_sclk`` and ``lnk_clk`` start within 8 ``core_clk``
-cycles, and ``tim_busy`` is low by the fourth ``pix_sclk`` rising edge. The first ring packet, whose start bit is
+cycles, and ``tim_busy`` is low by the fourth ``pix_sclk`` rising edge. The pixel chip must be reset with
+``rst_n``, because ``pix_sclk`` stops while ``rst_n`` is low. The first ring packet, whose start bit is
 sampled at the fourth ``ring_clk`` rising edge after ``rst_n`` rises or later, is answered normally. The tables hold
 undefined data and must be loaded.
 
@@ -587,6 +594,8 @@ Marker while ``tim_busy`` is high                 The marker is lost and ``ERROR
 Marker and initialize request at one edge         The request wins. The marker is ignored without error.
 Marker during an initialization                   Ignored without error while the request is high or the
                                                   initialization is pending or in progress. The counter stays 0.
+                                                  A marker sampled at L, or at C + 16 after an early drop, is lost
+                                                  and sets ``MARKER_LOST``.
 Initialize request during a shift                 ``tim_init_ack`` rises at once, the clear waits for the last bit
                                                   of the shift, and the frame is discarded (Section 4.4).
 Initialize request during the link tail of a      The clear starts at once and the frame is cut short. The next

@@ -128,13 +128,15 @@ acts directly, and the ring core reset request is kept out of the core reset. Wi
 ``div4_clk`` cycles (64 ``core_clk`` cycles). The eight scan chains enter on
 ``pix_din[7:0]`` and leave on ``lnk_dout[7:0]``, where the flow inserts the output muxes under ``test_mode``.
 
-Every one of the 7,928 flip-flops is a scan flip-flop (``sg13g2_sdfrbpq``), and ``test_scan_en`` drives every scan
-enable. The flow stitches the chains after global placement (``flow/scan_stitch.tcl``). Chain j takes the j-th of
-eight bands of flip-flops from the south, with equal counts, so each chain holds 991 flip-flops. Within a band the
+Every flip-flop of the design is a scan flip-flop (``sg13g2_sdfrbpq``), and ``test_scan_en`` drives every scan
+enable. Spare flip-flops are on no chain. The flow stitches the chains after global placement
+(``flow/scan_stitch.tcl``). Chain j takes the j-th of eight bands of flip-flops from the south, with equal counts.
+The chain lengths of the released layout, and with them the length of a shift, are given in the Staurolite-ROC
+Integration Notes, Section 7. Within a band the
 flip-flops of one clock net follow each other, so that most shift hops stay inside one branch of the tree, and the
 groups and the flip-flops of each group run west to east through 40 um columns, up and down in turn. The stages of
 each synchronizer are kept together, first stage first, so that no chain ends on a first stage and each stage but
-the last feeds only the next. A shift takes 991 ``core_clk`` cycles at 40 ns.
+the last feeds only the next. The shift is clocked at 40 ns.
 
 3.5 Clock Tree
 --------------
@@ -280,7 +282,8 @@ Port                ``rst_n`` low                Ring core reset                
 ``tim_init_req``    ignored                      ignored until the release        (the request itself)
 ``tim_init_ack``    low                          low                              high
 ``tim_busy``        high                         high                             high
-``tim_error``       low                          low                              low (errors cleared)
+``tim_error``       low                          low                              unchanged until the clear C,
+                                                                                  then low (errors cleared)
 ``ring_din``        ignored, held low by host    taken, packets forwarded         taken
 ``ring_dout``       low                          packets forwarded                packets forwarded
 core registers      not reachable                ERROR status                     reachable
@@ -699,7 +702,8 @@ one waiting pixel in normal operation, and 16 cycles in every 48 stay free for h
 
 Depth beyond that only covers a pipe that takes nothing. With every FIFO holding one pixel, a depth of D overflows at
 the D-th push after the pipe stops, so a stop of up to about D x 48 core cycles loses nothing (384 cycles at a
-depth of 8, 576 at 12). Each entry is 12 flip-flops in each of 32 lanes, so one step of depth is 384 flip-flops and
+depth of 8, 576 at 12). Each lane keeps ``STAGE_DEPTH`` pixels in staging, and each band select one more of each of
+up to two lanes. A lane's next pixel is dropped. Each entry is 12 flip-flops in each of 32 lanes, so one step of depth is 384 flip-flops and
 their read-mux cells, about 1,700 mapped cells.
 
 ``STAGE_DEPTH`` is a parameter of ``roc_core`` and was set after the first synthesis to bring the cell count nearest

@@ -134,13 +134,14 @@ module roc_lane_rx #(
     end
   end
 
-  // A full FIFO drops the new pixel, and a new overflow wins over a ring clear
+  // A full FIFO drops the new pixel, and a new overflow wins over a ring
+  // clear. Pixels dropped by a closed FIFO raise no new overflow.
   always_ff @(posedge div4_clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow <= 1'b0;
     end else if (frame_clear) begin
       overflow <= 1'b0;
-    end else if (push_pending && fifo_full) begin
+    end else if (push_pending && fifo_full && !closed) begin
       overflow <= 1'b1;
     end else if (overflow_clear) begin
       overflow <= 1'b0;
