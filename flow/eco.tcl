@@ -443,13 +443,14 @@ proc reroute_nets {nets} {
 # The router can stop on a macro pin that has lost its access point
 # (DRT-1231), on a net that the step did not change. That net's wire is
 # destroyed as well and the route is run again.
-# It can also end with shorts between a new net and wires of nets that the
-# step left alone, which it does not rip up. The signal nets of each
-# remaining violation are then routed again from their guides, up to three
-# times.
+# It can also end with shorts between new nets and wires of nets that the
+# step left alone, which stay through every iteration and through a second
+# route of both nets from their guides. Every signal wire but the clock
+# tree's is then destroyed, and the whole design is routed again from its
+# guides, once.
 proc route_detailed {drc_report} {
   set access_retries 0
-  set violation_rounds 0
+  set full_route 0
   while {1} {
     set output ""
     set command [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
@@ -468,24 +469,25 @@ proc route_detailed {drc_report} {
     }
 
     set stream [open $drc_report]
-    set names [regexp -all -inline {net:\S+} [read $stream]]
+    set violations [regexp -all -line {^violation type:} [read $stream]]
     close $stream
-    if {[llength $names] == 0 || $violation_rounds >= 3} {
+    if {$violations == 0 || $full_route} {
       return
     }
-    set nets [dict create]
-    foreach name $names {
-      set net [find_net_or_pin Net [string range $name 4 end]]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set nets [$net getName] $net
+    record violations_incremental $violations
+    set wires 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
       }
     }
-    if {[dict size $nets] == 0} {
-      return
-    }
-    incr violation_rounds
-    record violation_reroute_$violation_rounds [dict size $nets]
-    reroute_nets [dict values $nets]
+    record full_route_nets $wires
+    set full_route 1
   }
 }
 
