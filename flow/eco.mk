@@ -3,10 +3,10 @@
 # ============================================================================
 
 # Slew, capacitance and setup at the slow corner, then functional hold at
-# the fast corner, scan-shift hold at both corners, functional hold at the
-# slow corner, setup and fast hold again, and slew and capacitance again,
-# each session on the database
-# and parasitics of the one before (flow/eco.tcl); a session of its own
+# the fast corner with the slow one loaded, scan-shift hold at both
+# corners, functional hold at the slow corner and slew and capacitance
+# again, each session on the database and parasitics of the one before
+# (flow/eco.tcl); a session of its own
 # extracts the flow's database first. The flow's routed database is kept
 # as 5_route_flow.odb, and 5_route.odb becomes the ECO's, which the finish
 # stage reads. The MBIST mode holds A_BIST_EN by case analysis and adds no
@@ -40,8 +40,7 @@ ECO_ENV  := ROC_HOME=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             ECO_SETUP_PASSES=$(ROC_ECO_SETUP_PASSES) ECO_DRIVER_SLEW=$(ROC_ECO_DRIVER_SLEW) \
             ECO_WORK=$(ECO_WORK) \
             FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
-ECO_STEPS := 5_5_eco_setup 5_6_eco_hold 5_7_eco_scan_hold 5_8_eco_slow_hold 5_9_eco_setup_final \
-             5_10_eco_hold_final 5_11_eco_electrical
+ECO_STEPS := 5_5_eco_setup 5_6_eco_hold 5_7_eco_scan_hold 5_8_eco_slow_hold 5_9_eco_electrical
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_route_eco.done
@@ -52,7 +51,7 @@ eco: route
 $(RESULTS)/5_route_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco.mk
 	if [ ! -f $@ ] || [ $(RESULTS)/5_route.odb -nt $@ ]; then \
 	  cp -p $(RESULTS)/5_route.odb $(RESULTS)/5_route_flow.odb; fi
-	$(MAKE) --no-print-directory $(RESULTS)/5_11_eco_electrical.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_9_eco_electrical.odb
 	for step in $(ECO_STEPS); do \
 	  grep -Eq '^(drc_violations +0|route_skipped +1)$$' $(REPORTS)/$$step.rpt && \
 	  grep -Eq '^antenna_violations +0$$' $(REPORTS)/$$step.rpt || \
@@ -60,7 +59,7 @@ $(RESULTS)/5_route_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco.mk
 	done
 	grep -E '^(setup_wns|hold_wns|slew_pins|cap_pins|cells_added|drc_violations|route_skipped|runtime_total)' \
 	  $(foreach step,$(ECO_STEPS),$(REPORTS)/$(step).rpt)
-	cp $(RESULTS)/5_11_eco_electrical.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_9_eco_electrical.odb $(RESULTS)/5_route.odb
 	touch $@
 
 $(ECO_WORK)/5_route_flow_slow.spef: $(RESULTS)/5_route_flow.odb flow/eco.tcl
@@ -76,8 +75,14 @@ $(RESULTS)/5_5_eco_setup.odb: $(ECO_WORK)/5_route_flow_slow.spef
 	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_5_eco_setup.log 2>&1 || \
 	  { tail -5 $(LOGS)/5_5_eco_setup.log; exit 1; }
 
+# Fast-corner hold is repaired with the slow corner loaded as well, so that
+# no delay cell takes a path below zero setup slack. With the fast corner
+# alone, run F28's step put a delay cell on the launch net of
+# packer.frame_toggle, which the collision path into read_row shares, and
+# slow setup fell from +0.188 to -0.341 ns. A setup step after the hold
+# steps then stopped in the global router (GRT-0703).
 $(RESULTS)/5_6_eco_hold.odb: $(RESULTS)/5_5_eco_setup.odb
-	env $(ECO_ENV) ECO_STEP=hold ECO_CORNERS=fast ECO_MARGIN=$(ROC_ECO_HOLD_MARGIN) \
+	env $(ECO_ENV) ECO_STEP=hold ECO_CORNERS="slow fast" ECO_MARGIN=$(ROC_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_6_eco_hold.rpt \
 	  ECO_IN=$< ECO_OUT=$@ \
 	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_6_eco_hold.log 2>&1 || \
@@ -97,27 +102,9 @@ $(RESULTS)/5_8_eco_slow_hold.odb: $(RESULTS)/5_7_eco_scan_hold.odb
 	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_8_eco_slow_hold.log 2>&1 || \
 	  { tail -5 $(LOGS)/5_8_eco_slow_hold.log; exit 1; }
 
-# The fast-corner hold step sees no slow-corner setup. On run F28 it put a
-# delay cell on the launch net of packer.frame_toggle, which the frame
-# buffer's collision path into read_row shares, and slow setup fell from
-# +0.188 to -0.341 ns. Setup is repaired again, then fast hold.
-$(RESULTS)/5_9_eco_setup_final.odb: $(RESULTS)/5_8_eco_slow_hold.odb
-	env $(ECO_ENV) ECO_STEP=setup ECO_CORNERS=slow ECO_MARGIN=$(ROC_ECO_SETUP_MARGIN) \
-	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_9_eco_setup_final.rpt \
-	  ECO_IN=$< ECO_OUT=$@ \
-	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_9_eco_setup_final.log 2>&1 || \
-	  { tail -5 $(LOGS)/5_9_eco_setup_final.log; exit 1; }
-
-$(RESULTS)/5_10_eco_hold_final.odb: $(RESULTS)/5_9_eco_setup_final.odb
-	env $(ECO_ENV) ECO_STEP=hold ECO_CORNERS=fast ECO_MARGIN=$(ROC_ECO_HOLD_MARGIN) \
-	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_10_eco_hold_final.rpt \
-	  ECO_IN=$< ECO_OUT=$@ \
-	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_10_eco_hold_final.log 2>&1 || \
-	  { tail -5 $(LOGS)/5_10_eco_hold_final.log; exit 1; }
-
-$(RESULTS)/5_11_eco_electrical.odb: $(RESULTS)/5_10_eco_hold_final.odb
+$(RESULTS)/5_9_eco_electrical.odb: $(RESULTS)/5_8_eco_slow_hold.odb
 	env $(ECO_ENV) ECO_STEP=electrical ECO_CORNERS=slow ECO_MARGIN=0 \
-	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_11_eco_electrical.rpt \
+	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_9_eco_electrical.rpt \
 	  ECO_IN=$< ECO_OUT=$@ \
-	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_11_eco_electrical.log 2>&1 || \
-	  { tail -5 $(LOGS)/5_11_eco_electrical.log; exit 1; }
+	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_9_eco_electrical.log 2>&1 || \
+	  { tail -5 $(LOGS)/5_9_eco_electrical.log; exit 1; }
