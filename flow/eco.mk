@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Slew, capacitance and setup at the slow corner, then functional hold at
-# the fast corner with the slow one loaded, scan-shift hold at both
-# corners, functional hold at the slow corner and slew and capacitance
+# the fast corner, scan-shift hold at both corners, functional hold at the
+# slow corner, and slew, capacitance and the weak drivers of setup paths
 # again, each session on the database and parasitics of the one before
 # (flow/eco.tcl); a session of its own
 # extracts the flow's database first. The flow's routed database is kept
@@ -30,6 +30,14 @@ ROC_ECO_HOLD_MARGIN  ?= 0.1
 # F20 the setup step left a macro enable at 0.61 ns of slew (limit 0.60)
 # and a buffer at 0.34 pF (limit 0.30), on nets that it had changed and
 # judged by their placement estimate.
+
+# The last step also mends the weak drivers of setup paths below zero. The
+# fast-corner hold step sees no slow setup: on run F28 it put a delay cell
+# on the launch net of packer.frame_toggle, which the collision path into
+# read_row shares, and slow setup fell from +0.188 to -0.341 ns. With the
+# slow corner loaded as well, the step read 1,464 hold misses from the
+# mixed clock latencies and added 1,582 cells, and a setup step after the
+# hold steps stopped in the global router (GRT-0703).
 
 ROC_ECO_SETUP_PASSES ?= 5
 
@@ -75,14 +83,8 @@ $(RESULTS)/5_5_eco_setup.odb: $(ECO_WORK)/5_route_flow_slow.spef
 	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_5_eco_setup.log 2>&1 || \
 	  { tail -5 $(LOGS)/5_5_eco_setup.log; exit 1; }
 
-# Fast-corner hold is repaired with the slow corner loaded as well, so that
-# no delay cell takes a path below zero setup slack. With the fast corner
-# alone, run F28's step put a delay cell on the launch net of
-# packer.frame_toggle, which the collision path into read_row shares, and
-# slow setup fell from +0.188 to -0.341 ns. A setup step after the hold
-# steps then stopped in the global router (GRT-0703).
 $(RESULTS)/5_6_eco_hold.odb: $(RESULTS)/5_5_eco_setup.odb
-	env $(ECO_ENV) ECO_STEP=hold ECO_CORNERS="slow fast" ECO_MARGIN=$(ROC_ECO_HOLD_MARGIN) \
+	env $(ECO_ENV) ECO_STEP=hold ECO_CORNERS=fast ECO_MARGIN=$(ROC_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_6_eco_hold.rpt \
 	  ECO_IN=$< ECO_OUT=$@ \
 	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_6_eco_hold.log 2>&1 || \

@@ -286,6 +286,32 @@ proc mend_drivers {names prefix} {
   }
 }
 
+# Weak drivers on long nets
+# repair_timing judges a rebuffering from placement estimates, which read
+# these nets short, so on run F17's database it left a single-drive
+# register and a nand4_1 with 1.3 and 1.6 ns of delay on the paths that
+# still missed. A driver on such a path whose slew is over ECO_DRIVER_SLEW
+# takes the next drive strength of its family, or where there is none, a
+# buffer beside it for its whole net.
+proc mend_slow_drivers {prefix} {
+  set slow_drivers {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[get_property $pin slew_max] > $::env(ECO_DRIVER_SLEW)} {
+        dict set slow_drivers [get_full_name $pin] 1
+      }
+    }
+  }
+  mend_drivers [dict keys $slow_drivers] $prefix
+  record ${prefix}_drivers [dict size $slow_drivers]
+  refresh_parasitics
+}
+
 set margin $::env(ECO_MARGIN)
 if {$step eq "hold"} {
   foreach round {1 2} {
@@ -328,6 +354,11 @@ if {$step eq "hold"} {
   mend_drivers [dict keys $drivers] eco_electrical
   record electrical_drivers [dict size $drivers]
   refresh_parasitics
+
+  # Setup paths that the hold steps' delay cells took below zero get their
+  # weak drivers mended here. A setup repair after the hold steps stopped in
+  # the global router (GRT-0703).
+  mend_slow_drivers eco_late_drive
 } else {
   # A pin under case analysis is a constant, which repair_design leaves
   # alone, so the test_mode pad drove its select nets with 1.9 ns of slew
@@ -343,30 +374,7 @@ if {$step eq "hold"} {
     -max_passes $::env(ECO_SETUP_PASSES) -verbose
   refresh_parasitics
 
-  # Weak drivers on long nets
-  # repair_timing judges a rebuffering from placement estimates, which read
-  # these nets short, so on run F17's database it left a single-drive
-  # register and a nand4_1 with 1.3 and 1.6 ns of delay on the paths that
-  # still missed. A driver on such a path whose slew is over ECO_DRIVER_SLEW
-  # takes the next drive strength of its family, or where there is none, a
-  # buffer beside it for its whole net.
-  set slow_drivers {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
-                      -group_path_count 200 -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-        continue
-      }
-      if {[get_property $pin slew_max] > $::env(ECO_DRIVER_SLEW)} {
-        dict set slow_drivers [get_full_name $pin] 1
-      }
-    }
-  }
-
-  mend_drivers [dict keys $slow_drivers] eco_drive
-  record slow_drivers [dict size $slow_drivers]
-  refresh_parasitics
+  mend_slow_drivers eco_drive
 }
 record setup_wns_repair_ns [format %.3f [worst_slack -max]]
 record hold_wns_repair_ns  [format %.3f [worst_slack -min]]
