@@ -61,11 +61,11 @@
       "+test=resets +seed=5",
       "+test=reset_sweep +seed=6",
       "+test=core_reset +seed=7",
-      "+test=ring_tables +seed=8",
+      "+test=ring_tables,collision +seed=8",
       "+test=mbist +seed=9",
-      "+test=errors +seed=10",
+      "+test=errors,init_count +seed=10",
       "+test=test_mode +seed=11",
-      "+test=error_mask +seed=12"
+      "+test=error_mask,overflow_frames +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -127,8 +127,8 @@ files     = ["tb/roc_tb_pkg.sv", "tb/roc_tb_probes.sv", "tb/roc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=workload +seed=1", "+test=throughput +seed=2", "+test=idle +seed=3", "+test=partial +seed=4",
              "+test=resets +seed=5", "+test=reset_sweep +seed=6", "+test=core_reset +seed=7",
-             "+test=ring_tables +seed=8", "+test=mbist +seed=9", "+test=errors +seed=10", "+test=test_mode +seed=11",
-             "+test=error_mask +seed=12"]
+             "+test=ring_tables,collision +seed=8", "+test=mbist +seed=9", "+test=errors,init_count +seed=10",
+             "+test=test_mode +seed=11", "+test=error_mask,overflow_frames +seed=12"]
 
 # ----------------------------------------------------------------------------
 # Power workload
