@@ -124,6 +124,23 @@ G3   The clock-spread fix of run F24 put     moderate  None in release 1.3: a me
      1.46 ns of hold delay on a launch net             cannot change the clock tree. The fix   Section 3 (open)
      that the frame-buffer collision path              stays open.
      shares, and missed setup by 0.033 ns.
+H1   After a staging overflow, each later    serious   A lane takes no pixel after its first   testbench run
+     pixel of the lane took the place of               lost one until the next                 overflow_frames
+     the one before it, and frame f + 2's              initialization, and a lane's head is
+     writes completed frame f, which left              taken only when its frame's generation
+     with a valid CRC and wrong pixels.                matches that of its buffer, which
+                                                       steps at each release.
+H2   FRAME_COUNT kept the old number while   moderate  The counter is held at 0 while the      testbench run init_count
+     an initialize request waited for the              request is sampled high.
+     end of a shift.
+H3   The frame-buffer assertion fired on a   moderate  The assertion checks what the           testbench run collision
+     reader-writer collision that the                  interface promises, that a refused
+     interface allows (PIPE_HOLD backlog).             read is issued again in the next
+                                                       cycle.
+H4   Review of the H1 fix: a closed lane     moderate  Only the pixel that closes the lane     testbench runs
+     whose staging was still full set                  sets the flag.                          overflow_frames and
+     STAGE_OVERFLOW again after a ring                                                         ring_tables
+     clear, against the interface.
 ===  ======================================  ========  ======================================  ========================
 
 2. Checked and Found Sound

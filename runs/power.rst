@@ -162,3 +162,25 @@ Full-load standard-cell power at the typical corner is 15.185 mW against F23's 1
 mask flops are clocked only on ring accesses, and the 5,031 um of new wire carries signals that are static in the
 workloads. ``make ir-map`` on F26 gives the same worst drops as F23 at both corners, at the same instances: VDD
 0.309% and VSS 0.455% at the typical corner, VDD 0.306% and VSS 0.448% at the slow one.
+
+7. Release 1.4 (Run F28)
+========================
+
+Release 1.4 is a full implementation of the mended RTL, with 66 more flip-flops than release 1.3 and a new clock
+tree. ``make power-check`` on F28's final database and its SPEF gives the figures below (mW).
+
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+Run         Corner    Total   Cells       Internal  Switching  Leakage  Clock   Macros  Pads    Share
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+Full load   typical   59.12   15.47       9.72      5.74       0.012    6.16    18.59   25.06   100%
+Idle        typical   7.48    1.91        1.03      0.87       0.011    1.60    0.014   5.55    12.4%
+Partial     typical   31.36   8.31        5.24      3.06       0.012    3.83    8.78    14.26   53.7%
+Full load   slow      47.55   12.85       8.24      4.55       0.054    4.84    14.27   20.44   100%
+Idle        slow      6.15    1.56        0.81      0.70       0.051    1.26    0.067   4.52    12.1%
+Partial     slow      25.32   6.89        4.41      2.43       0.054    3.02    6.79    11.63   53.7%
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+
+Full-load standard-cell power at the typical corner rose from 15.19 to 15.47 mW, and the clock network's share from
+5.81 to 6.16 mW. The idle share rose from 11.1% to 12.4%, almost all of it in the clock network (1.36 to 1.60 mW),
+which runs in idle too. The tree of F28 was not compared cell by cell with F26's; ``make tree-report`` was not run on
+F28. Both load shares stay inside their limits of 15% and 60% at both corners.

@@ -2,6 +2,16 @@
 Releases
 ========
 
+Release 1.4: Run F28
+====================
+
+Release 1.4 is the layout of run F28 (``runs/release_1_4.rst``), a full implementation of the mended RTL. No release
+run (``signoff run --release``) was made on it. The main testbench's mutant check in the CI run of ``007578b`` caught
+70.0% (bar 85% at a release) and names survivors 0, 5, 14 and 29. Mutant 0 is new: it holds the generation compare
+of ``roc_core.sv`` line 184 at 1 in the west band, which the test ``overflow_frames`` does not catch. Mutant 5 holds
+the case match of ``MBIST_RUN`` in ``roc_mbist.sv`` line 164 at 0. Mutants 14 and 29 are those of Section 2. Each
+stays open for a better test.
+
 Release 1.3: Run F26
 ====================
 

@@ -97,6 +97,10 @@ E7     E6, changed nets on Metal2 and Metal3               ECO route   -        
 E8     E7, ID select and scan enable off Metal5 nets       sign-off    +0.382    0          0      -         0    54.4%   eco_1_3.rst
 E9     E8, detailed route held to Metal2 and Metal3        ECO route   -         -          -      -         13   -       eco_1_3.rst
 F26    ``make signoff`` at ``b922854`` (release 1.3)       sign-off    +0.382    0          0      -         0    54.4%   eco_1_3.rst
+F27    mended RTL, ``make final chip-gds`` at ``6fc49f4``  ECO route   -0.792    -9.123     -      -         77   -       release_1_4.rst
+       (resumed twice), stopped in the ECO's setup step
+F28    mended RTL, ``make final chip-gds`` at ``303b913``  sign-off    +0.129    0          0      -         0    54.3%   release_1_4.rst
+       (ECO resumed four times), checks at ``007578b``
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
@@ -112,4 +116,5 @@ of their global route, P10's slack is from its tree step, and F24's from the ECO
 which equals sign-off's on F21 and F23. F23's area is sign-off's, spare groups included. F25's figures are F23's,
 since its final database is the same file. E5 to E9 and F26 are metal-only ECOs on release 1.2's database: their
 DRC figure is the detailed router's count after the ECO route (E9 was stopped), and E6, E8 and F26 give sign-off's
-slack.
+slack. F27's slack is the ECO setup step's view before its repair, and its DRC figure the shorts that the step's route
+left; F28's figures are sign-off's.

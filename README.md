@@ -10,139 +10,124 @@ with a 92-site pad ring, 13 SRAM macros and about 32,000 standard cells.
 
 ![Routed layout](runs/roc_chip_route.png)
 
-The picture is the routed chip of run F26 (`runs/runs.rst`), release 1.3, whose layout is release 1.2's with
-Metal1 to Metal5 changed: pads and bond pads on all four sides, the six SRAM rows in facing pairs with their 100 um
-pin channels, the dead-time SRAM west of them, the packer strip on the east side, and the keep-out square at the
-southwest core corner.
+The picture is the routed chip of run F28 (`runs/runs.rst`), release 1.4: pads and bond pads on all four sides, the
+six SRAM rows in facing pairs with their 100 um pin channels, the dead-time SRAM west of them, the packer strip on
+the east side, and the keep-out square at the southwest core corner.
 
 ## Status
 
-Release 1.3 is declared here, on commit `b922854` and run F26. It is the metal-only ECO of release 1.2 that adds
-`CONTROL.ERROR_MASK` (bits 3:2, which keep `ERROR.STAGE_OVERFLOW` and `ERROR.MARKER_LOST` off `tim_error`) and
-moves `ID` to 0x524F4302, version 2 (interface specification, Sections 4.3 and 6). The change was made in the
-specification, the model, the RTL and the testbench, and carried into release 1.2's final database by the edit list
-`eco/error_mask.tcl` with 35 spare cells of five groups, on Metal1 to Metal5 and their vias alone. Run F26 is
-`make signoff NUM_CORES=8` from a clean checkout of `b922854` with an empty HOME: it rebuilt release 1.2 at its
-commit (`make eco-base`), synthesized the new RTL, applied the edit list, ran the project's own checks, every one of
-which passed, and ran `signoff` on `signoff/roc_chip_eco.toml` against the rebuilt release 1.2 database.
-Its first `signoff` run stopped when the machine's disk filled; the same `signoff run ... --record` was run again in
-the same checkout on the same results and ended in SIGNOFF OPEN: 28 checks passed, `frozen`, `equiv`, `rtl`, DRC (3 of
-3) and LVS (25 of 25) among them, and the one open item is the `top_layer` tool row. No release run
-(`signoff run --release`) of release 1.3 has finished (`runs/release.rst`).
-The design is **not signed off**: the items listed under Open below stay open. The record is `runs/eco_1_3.rst`.
+Release 1.4 is declared here, on run F28. It mends three RTL defects of release 1.3 (design review H1 to H3):
 
-A full re-implementation from the new RTL is not the release, and none was run: release 1.3 is release 1.2's layout
-with the metal fix. `make signoff-flat` runs one.
+- After a staging overflow, frames left complete with a valid CRC and wrong pixels. A lane now takes no pixel after
+  its first lost one until the next initialization, and the pixels of frame f + 2 wait in staging until frame f has
+  been read from the buffer that they share. A frame that lost pixels stops part-way, and no later frame is sent
+  before the initialization that ends it (interface specification, Sections 4.3 and 10).
+- `FRAME_COUNT` kept the old number while an initialize request waited for a shift. It is now 0 from I1 while the
+  request is high (Section 4.4).
+- The frame buffer's assertion fired on a reader-writer collision that the interface allows. An assertion in the
+  packer now checks that the refused read is issued again in the next cycle.
 
-Releases 1.2, 1.1 and 1.0 stay named, each with its commit. Release 1.2 is run F23, the `make signoff` of commit
-`1ce6b6f` resumed at `778d6e8`, which ended in SIGNOFF OPEN with only the `top_layer` row (`runs/spares.rst`); `make
-eco-base` rebuilds it from `778d6e8`, and run F25 did so with a result equal to F23's (byte-equal database, netlist
-and DEF, no mask different). Release 1.1 is run F21, the `make signoff` of commit `33d96be`, and is rebuilt by `make
-signoff` at `aeb51f4` (`runs/recovery.rst`, Sections 9 to 11). Release 1.0 is run F19, the `make signoff` of commit
-`828a1bd` (flow at `71f041c`), and is rebuilt by `make signoff` at `a6a4108`. Each of the three ended in SIGNOFF OPEN
-with only the `top_layer` row, and each release run failed on that row and on the main testbench's mutant bar
-(`runs/release.rst`).
+Each defect has a test in the testbench (`overflow_frames`, `init_count`, `collision`) that fails on the RTL before
+the mend and passes after it. The change touches all 32 lanes, so release 1.4 is a full implementation of the
+mended RTL, not a metal-only ECO. Run F28 is a clean checkout with an empty HOME and eight threads: `make final
+chip-gds` started at `303b913` and was resumed four times at commits that change only the post-route ECO stage
+(`flow/eco.tcl`, `flow/eco.mk`), from the first ECO step that changed. The project's own checks then ran at
+`8232712`, and `signoff run signoff/roc_chip.toml --record` at `007578b`, which adds the three tests and leaves the
+workload, idle and partial runs of the power check as they were. Every own check passed. `signoff` ended in SIGNOFF FAIL: 25 checks passed, `equiv`, `rtl`, `slack` (57 of
+57), coverage, mutants, IR, DRC (3 of 3) and LVS (25 of 25) among them. Two failed: `gatesim` (one entry on the
+final netlist from one of three random starts) and `clocks` (port skew of `div4_clk` at the slow corner and leaf clock
+slew at the typical corner), and `routing` is open on the `top_layer` tool row, which signoff 1.6d still fails. The
+two failures were added to `signoff/pending` after the run, with their figures. The record is `runs/release_1_4.rst`.
+The design is **not signed off**: the items listed under Open below stay open.
+
+Release 1.3 (run F26, the metal-only ECO of release 1.2 by `eco/error_mask.tcl`) is rebuilt by `make signoff` at
+commit `b922854`; its edit list, `signoff/roc_chip_eco.toml` and the `eco-base` and `eco-metal` targets stay in the
+tree outside the build and CI. Release 1.2 is run F23 (`make eco-base` rebuilds it from `778d6e8`), release 1.1 run
+F21 (`make signoff` at `aeb51f4`), and release 1.0 run F19 (`make signoff` at `a6a4108`). Each ended in SIGNOFF OPEN
+with only the `top_layer` row, and no release run of them passed (`runs/release.rst`).
 
 The RTL was frozen at commit `5fcd89d`; three changes followed, each for a sign-off miss (specification Section 3.3),
-and release 1.3 adds the error mask and the version. Figures below are F26's unless a row names another run
-(`runs/eco_1_3.rst`; `runs/runs.rst`; `runs/power.rst`).
+release 1.3 added the error mask and the version, and release 1.4 mends the three defects above. Figures below are
+F28's unless a row names another run (`runs/release_1_4.rst`, `runs/runs.rst`, `runs/power.rst`).
 
-The targets of release 1.3, measured on F26's final database against release 1.2 (F23), are listed below.
+The targets of release 1.4 against release 1.3 (F26) are listed below.
 
-| Target | Aim | F23 (release 1.2) | F26 (release 1.3) | Met |
+| Target | Aim | F26 (release 1.3) | F28 (release 1.4) | Met |
 |---|---|---|---|---|
-| Spares only, no cell added, removed, moved or resized | `frozen` base layers, pins, outline | - | passed; 35 spares of five groups in use, 2,079 free | yes |
-| Base layers | unchanged | - | `make eco-layers-check` passed, Activ and GatPoly fill included | yes |
-| Masks that differ from release 1.2's chip GDS | fewest, stated | - | 9 of 30: Metal1 to Metal5 and Via1 to Via4 (Metal5 and Via4 by one 5.3 um detour and its fill) | stated |
-| `equiv` (resynthesized RTL) and `rtl` | pass | - | both passed: `equiv` against the netlist synthesized from the new RTL, `rtl` with 27,393 of 27,394 compare points proved (the last, `u_core.u_packer.g_frame[0].number[0]`, rests on 20,000 random cycles as in F23) | yes |
-| Sign-off items as in F23 | every item but `top_layer` | all but `top_layer` | all but `top_layer` (28 passed) | yes |
-| Setup, every mode (slow / typical / fast) | slack at least 0 | +0.396 / +4.118 / +6.137 ns | +0.382 / +4.110 / +6.137 ns | yes |
-| Hold, every mode (slow / typical / fast) | slack at least 0 | +0.102 / +0.117 / +0.100 ns | +0.102 / +0.117 / +0.100 ns | yes |
-| Paths through the ECO cells, hold at the fast corner | slack at least 0 | - | +0.248 ns at least (mask flops' scan path); +0.460 and +0.534 ns into `tim_error` | yes |
-| Full-load standard-cell power, typical corner | within 1% of 15.18 mW | 15.18 mW (clock 5.81) | 15.185 mW (clock 5.811) | yes |
-| Idle and partial load, typical corner | at most 15% and 60% of full load | 11.1%, 53.2% | 11.1%, 53.2% | yes |
-| Idle and partial load, slow corner | at most 15% and 60% of full load | 10.9%, 53.1% | 10.9%, 53.1% | yes |
-| Static IR drop at 1.25 times full load, typical and slow | measured | VDD 0.309% / 0.306%, VSS 0.455% / 0.448% | the same | measured |
-| Bench on RTL, resynthesized and final netlists | all pass | 11 of 11 | 12 of 12 on the RTL; 24 of 24 gate-level items on the resynthesized and the final netlist | yes |
-| Strict antenna check and extra DRC rule sets | run once, recorded | passed (F23) | strict antennas passed, no marker (on E8's chip GDS, which differs from F26's in no mask); the extra DRC rule sets have not finished a run on it | recorded |
-| Scan chains | every flop on a chain | 8 chains of 991 | 7 chains of 991, chain 3 of 993 with both mask flops; scan flush passed | yes |
-| Routed wire length | reported | 4,029,981 um | 4.03502 million um (+5,031 um on the 65 rerouted nets) | - |
+| Three defects mended | a test for each, failing before and passing after | - | `overflow_frames`, `init_count`, `collision` fail on `9016650`'s RTL and pass | yes |
+| Bench on RTL | all pass, under 40 s together | 12 of 12, 25.8 s | 12 of 12 entries (15 tests), 26.2 s | yes |
+| Sign-off items | every item but `top_layer` | all but `top_layer` | 25 passed; `gatesim` and `clocks` failed (now pending), `top_layer` open | no |
+| Setup, every mode (slow / typical / fast) | slack at least 0 | +0.382 / +4.110 / +6.137 ns | +0.129 / +4.084 / +6.111 ns | yes |
+| Hold, every mode (slow / typical / fast) | slack at least 0 | +0.102 / +0.117 / +0.100 ns | +0.127 / +0.116 / +0.083 ns | yes |
+| Full-load standard-cell power, typical corner | reported | 15.185 mW (clock 5.811) | 15.472 mW (clock 6.157) | - |
+| Idle and partial load, typical corner | at most 15% and 60% of full load | 11.1%, 53.2% | 12.4%, 53.7% | yes |
+| Idle and partial load, slow corner | at most 15% and 60% of full load | 10.9%, 53.1% | 12.1%, 53.7% | yes |
+| Static IR drop at 1.25 times full load, typical / slow | at most 2% per rail | VDD 0.309% / 0.306%, VSS 0.455% / 0.448% | VDD 0.343% / 0.340%, VSS 0.562% / 0.554% | yes |
+| Scan chains | every flop on a chain | 7 of 991, one of 993 | 4 of 1,000 and 4 of 999 (7,996 flops); scan flush passed | yes |
+| SRAM clock lead, slow / fast | at least 0.9 ns slow | 1.01 to 1.54 / 0.42 to 0.75 ns | 1.044 to 1.536 / 0.362 to 0.750 ns; macro input hold +0.339 / +0.098 ns | yes |
+| Spare groups | every row site within 150 um | 151 groups, 146.8 um | 151 groups, 2,114 cells, 146.8 um, none in use | yes |
 
-Findings on release 1.2 that release 1.3 covers (design review G1 to G3):
-
-- Clock power. From F21 to F23 the clock network lost 0.65 mW at the typical corner and `buf_16` fell from 140 to
-  106 (147 to 109 with dummy loads), on the same tree plan and sinks. The spare groups, fixed before global
-  placement, changed the placement: the correction pipe's stage clocks and `regs_clk` came out in tighter clusters,
-  so the slew repair after the tree upsized fewer buffers and added 111 clock-pin buffers instead of 188
-  (`runs/eco_1_3.rst`, Section 8).
-- Reproduction. Run F25 rebuilt release 1.2 from its commit in one run; its final database, netlist and DEF equal
-  F23's byte for byte, and no mask of its chip GDS differs.
-- Clock spread. The fix of run F24 stays open; a metal-only ECO cannot change the tree.
-
-Closed in F26: setup and hold in every mode at every corner; slew, capacitance and fanout; every clock check; recovery and
-removal; crossings; structure; `frozen` against release 1.2 (base layers, pins, outline, TopVia1 to TopMetal2);
-equivalence with the netlist of the new RTL and with the RTL; the bench on RTL and on both netlists; coverage;
-mutants with both builds of the testbench; power; static IR drop; the power grid; placement; antennas; DRC; LVS; and
-every project check: the SRAM clock lead and macro input hold at both corners, TopMetal2 spacing, signal layers, scan
-flush, the four-state reset run on the final netlist, the spare check and the ECO's base layers.
+Closed in F28: setup and hold in every mode at every corner; slew, capacitance and fanout; the clock checks but
+port skew of `div4_clk` and leaf slew at the typical corner; recovery and removal; crossings; structure; equivalence
+with the synthesized netlist and with the RTL; the bench on RTL and on the synthesized netlist; coverage; mutants with
+both builds of the testbench; power; static IR drop; the power grid; placement; antennas; DRC; LVS; and every project check: the SRAM clock lead and macro input hold at both corners, TopMetal2
+spacing, signal layers, scan flush, the four-state reset run on the final netlist, power and the spare check.
 
 The fast corner (1.32 V, -40 C) times the SRAM macros with the kit's -55 C Liberty (`fast_1p32V_m55C`), the nearest
 view that the kit has, while standard cells and pads are at -40 C.
 
 Open:
 
+- Port skew of `div4_clk` at the slow corner: 1.342 ns against 1.165 ns, 6 of 46 timing-port registers over, the
+  earliest `u_timing/marker_sample_q`. Leaf clock slew at the typical corner: 189.1 ps against 150 ps on 7 of 7,996
+  clock pins in `u_corr`. Both come from the clock tree of the new implementation; the tree and port balance of
+  releases 1.0 to 1.3 met them. Rows in `signoff/pending`.
+- The bench on the final netlist: `+test=error_mask,overflow_frames` fails from the third random start, where
+  `tim_error` changed while `CONTROL` was written with `ERROR` clear, in the first test after power-up. The RTL, the
+  synthesized netlist and the other starts pass; the cause was not found. Row in `signoff/pending`.
 - Sign-off's `top_layer` item, a tool row in `signoff/pending`: it counts the 72 port terminals on the bond pads
   (TopMetal2) as signal routing above Metal5. `make signal-layers-check`, which finds no signal wire or via above
   Metal5 in the final DEF, stands in for it. The row covers every configuration of the chip (`roc_chip*`).
-- The mutant bar of a release. The main testbench alone caught 24 of 30 in the first release run of release 1.3 (bar 26), which was stopped by a full disk before it ended; no release run of release 1.3 finished. The survivors 7, 16 and 20 change only a clock gate enable, a macro's read enable in write cycles, and the phase of a macro's BIST clock, which only probes inside the chip see; sign-off's design check forbids such probes in the main bench, so they run in a second build of `roc_tb` that a release does not count. Survivors 14 and 29 were examined again with the bench open to change and have no port-level test. Mutant 0, set aside at earlier releases, was not decided by the tool's analysis in that run. `runs/release.rst` gives each.
+- The mutant bar of a release (`signoff run --release`, 85% by the main bench alone), which no release since 1.0
+  has met. No release run of release 1.4 was made; the main bench caught 70.0% in the CI run of `007578b`. Its
+  survivor 0 is new and belongs to the mend: the generation compare of the west band held at 1 is not caught by
+  `overflow_frames`, which needs a better test. Survivors 14 and 29 have no port-level test, and 5 holds an MBIST
+  state match at 0 (`runs/release.rst`).
 - Sign-off's macro power is about 3.8 times low against the project's counted figure, because OpenSTA weighs the
   macro clock's `when` conditions by a product of pin duties (`runs/power.rst`, Section 3); sign-off's `power` and
   `ir` items pass with its own figure.
 - The clock-spread fix of run F24, open for its setup cost.
-- Some spare tie stubs run on Metal3: the router takes Metal3 for runs along a group, and the flow has no per-net
-  layer limit. Every stub is at most 23.6 um long, and a metal-only ECO may change Metal1 to Metal5.
-- The detailed router of the ECO stage can only be guided below Metal5: held to Metal2 and Metal3 it did not
-  converge (run E9), so one net of release 1.3 takes a 5.3 um detour on Metal5.
-- The strict antenna check is not among `make signoff`'s own checks (over two hours on the filled chip).
-- The kit's extra DRC rule sets are left out of the main configuration (`[decks] extra_rules = false`), as at a
-  release of a design of over 10,000 cells, and are run once a release with `signoff/roc_chip_full_drc.toml`.
-- Weaknesses of the new testbench run: from the ports a ring write's time is known only between its last bit in and
-  its reply, so "within two `pix_sclk` cycles" is checked against the reply launch; the case of a mask write and an
-  event in one cycle is reached within one cycle either side (`runs/eco_1_3.rst`, Section 1).
+- The strict antenna check (`make antenna-strict-check`, over two hours) and the kit's extra DRC rule sets
+  (`signoff/roc_chip_full_drc.toml`) were not run on F28's GDS.
+- The post-route ECO's fast-corner hold step sees no slow-corner setup; its last step mends the weak drivers of the
+  paths that the hold cells take below zero, which was enough in F28 (`runs/release_1_4.rst`, Section 3). Its two
+  routing fallbacks (access-point retry and a full route from the guides) did not run in F28.
+- Weaknesses of the new tests: the collision and the repeated read are inside the chip, so `collision` counts words
+  sent while the writer is in the same bank; `overflow_frames` runs at `STAGE_DEPTH` 12 alone and leaves the stale
+  pixels of the lost lanes unchecked, which the specification leaves open; `init_count` reads the count once, about
+  270 `pix_sclk` cycles after I1 (`runs/release_1_4.rst`, Section 2).
+- The ID stays 0x524F4302, so a controller cannot tell release 1.4 from release 1.3 by the ID.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Frame period, sustained | at most 25,600 core cycles | 24,597 | bench run `throughput` |
-| Bench runs | all pass, under 40 s together | 12 of 12 pass; 25.8 s | `signoff --only bench` while the run `error_mask` was written |
-| Bench on netlists | all pass | 24 of 24 (resynthesized and final) | `signoff` gatesim, F26 |
-| RTL coverage | 90% lines and branches | 99.8% lines, 98.5% branches (the main bench alone gives the same) | `signoff` coverage, F26 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, control 20 of 20 with both builds; the main bench alone 76.7% in F26 and 24 of 30 in the stopped release run (open) | `signoff` mutants, F26 and its release run |
-| Utilization (cells, taps and macros over the core) | 53% at RTL freeze | core 2,751.84 um, die 3,480 um, die area 12,110,400 um2 (54.4% with the spares, F23) | floorplan check |
-| Setup, every mode | slack at least 0 | +0.382 ns slow, +4.110 ns typical, +6.137 ns fast; no negative TNS | `signoff` slack, F26 |
-| Hold, every mode | slack at least 0 | +0.102 ns slow, +0.117 ns typical, +0.100 ns fast | `signoff` slack, F26 |
-| Leaf clock slew at the typical corner | at most 150 ps | met | `signoff` clocks, F26 |
-| Port skew | 3% of the period of each clock | met for `div4_clk`, `div2_clk`, `ring_clk` and scan shift | `signoff` clocks, F26 |
-| Slew, capacitance and fanout | Liberty limits | met at every corner | `signoff` electrical, F26 |
-| SRAM clock lead | at least 0.9 ns slow | 1.01 to 1.54 ns slow, 0.42 to 0.75 ns fast; macro input hold +0.33 ns slow, +0.12 ns fast | `make sram-clock-check`, F26 |
-| Idle standard-cell power | at most 15% of full load | 11.1% at the typical corner (1.20 V, 25 C), 10.9% at the slow corner (1.08 V, 125 C) | `make power-check`, F26 |
-| Partial-load standard-cell power | at most 60% of full load | 53.2% typical, 53.1% slow | `make power-check`, F26 |
-| Flops behind clock gates | at least 90%, two levels | passed on the placed new RTL | `make clock-gating-check`, CI dry run at `b922854` |
-| Scan chains | 8 chains, every flop | 7 chains of 991 and one of 993, every chain delivers; 300 spare flops on no chain | `make scan-flush-check`, F26 |
-| Spare groups | every row site within 150 um, at most 5% of F21's cell area | 151 groups, farthest site 146.8 um, 4.10%; free groups alone reach every site within 552.4 um | `make spare-check`, F26 |
-| No control output unknown after reset | none unknown | none on the final netlist | `make four-state-netlist-check`, F26 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, F26 |
-| Static IR drop at 1.25 times full load, typical corner (1.20 V, 25 C) | 2% per rail (1.6% at full load) | VDD 0.309%, VSS 0.455% | `make ir-map`, F26 |
-| Static IR drop at 1.25 times full load, slow corner (1.08 V, 125 C) | 2% per rail (1.6% at full load) | VDD 0.306%, VSS 0.448% | `make ir-map IR_CORNER=slow`, F26 |
-| LVS | clean | clean, 25 of 25 items | `signoff` lvs, F26 |
-| DRC | clean | clean: the main and density rule sets | `signoff` drc, F26 |
-| DRC, extra rule sets | recorded | passed on release 1.2 (run D2); on release 1.3's GDS started and not finished | `signoff/roc_chip_full_drc.toml` |
+| Bench runs | all pass, under 40 s together | 12 of 12 entries pass; 26.2 s | `signoff --only lock,design,bench` at `007578b` |
+| Bench on netlists | all pass | 23 of 24: the final netlist fails one entry from one of three random starts (open) | `signoff` gatesim, F28 |
+| RTL coverage | 90% lines and branches | 100.0% lines, 98.8% branches by the main bench alone | `signoff` coverage, F28 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 86.7% (26 of 30), control 100% (20 of 20) with both builds; the main bench alone 70.0% (open at a release) | `signoff` mutants, F28 |
+| Utilization (cells, taps and macros over the core) | 53% at RTL freeze | core 2,751.84 um, die 3,480 um, die area 12,110,400 um2 (54.3% with the spares) | `signoff` placement, F28 |
+| Flops behind clock gates | at least 90%, two levels | 7,936 of 7,996 (99.2%), 10 level-1 and 480 level-2 gates | `make clock-gating-check`, CI dry run at `007578b` |
+| No control output unknown after reset | none unknown | none on the final netlist | `make four-state-netlist-check`, F28 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no violation | `make tm2-spacing-check`, F28 |
+| LVS | clean | clean, 25 of 25 items | `signoff` lvs, F28 |
+| DRC | clean | clean: the main and density rule sets, 3 of 3 | `signoff` drc, F28 |
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `roc_chip` is the top |
-| `tb/` | self-checking testbench (`roc_tb`, twelve runs), and the probes that a second build of it binds to the clock gates and macros |
+| `tb/` | self-checking testbench (`roc_tb`, fifteen tests in twelve runs), and the probes that a second build of it binds to the clock gates and macros |
 | `model/` | Python reference model and its tests |
 | `doc/` | specification, interface, constraints, design review and integration notes with the generated pad list (reStructuredText) |
 | `constraints/` | SDC for the modes `func`, `scan_shift` and `mbist`, and the flow's own SDC |
@@ -150,7 +135,7 @@ Open:
 | `scripts/` | the project's own checks (floorplan, scan, clock gating, four-state, power, SRAM clock, TopMetal2, spares, strict antennas, ECO base layers), the clock tree report and the ECO reports (masks, wire, paths, chain list) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records and the layout pictures |
-| `eco/` | edit lists of the metal-only ECO stage; `error_mask.tcl` is release 1.3 |
+| `eco/` | edit lists of the metal-only ECO stage; `error_mask.tcl` is release 1.3, which runs on release 1.2's database at commit `b922854` |
 | `tests/cases/` | inputs written for the project's own tests |
 
 ## Hand-off Views
@@ -160,10 +145,10 @@ results folder of another run and `HANDOFF=` another output folder, for example
 `make handoff RESULTS=<run>/build/orfs/results/ihp-sg13g2/roc_chip/base HANDOFF=build/<name>/handoff`. The chip GDS
 is built by `make chip-gds` where it is missing; one that exists is used as it is, and the target stops if it is
 older than the final DEF or GDS. Every view is read back after it is written, and a view that fails its check fails
-the target. Nothing that the target writes is committed. The views of release 1.3 were written from run F26's final database
-(`make handoff RESULTS=<F26 ECO results> GDS_OUT=<its chip GDS>`), and every view passed its read-back check: 76 LEF
-pins, 72 signal pins and 108 arc sets in each Liberty model, every instance of the supply netlist on `VDD` and `VSS`,
-and every net of the three SPEFs annotated except port nets and outputs without a load.
+the target. Nothing that the target writes is committed. The views of release 1.4 were written from run F28's final
+database (`make handoff` in its checkout), and every view passed its read-back check: 76 LEF pins, 72 signal pins
+and 108 arc sets in each Liberty model, every instance of the supply netlist on `VDD` and `VSS`, and every net of the
+three SPEFs annotated except port nets and outputs without a load.
 
 The views are listed below.
 
@@ -213,15 +198,14 @@ synthesis and placement of the full chip, `signoff run --early` on the placed da
 check, the clock-gating check and the four-state reset simulation. Each of the last three must pass on the design and
 fail on a bad input from `tests/cases/`.
 
-`make signoff` builds release 1.3 from the checkout. It rebuilds release 1.2 at its commit in a git worktree under
-`build/release_1.2` (`make eco-base`, about an hour on eight threads), synthesizes the checkout's RTL (`make synth`),
-applies `eco/error_mask.tcl` to release 1.2's final database (`make eco-metal`, about 15 minutes with the chip GDS),
-runs the project's own checks on the ECO's results (`scripts/own_checks.sh`: four-state and scan flush on the final
-netlist, power, SRAM clock lead, TopMetal2 spacing, signal layers, spares and the ECO's base layers; each must pass or
-stand in `signoff/pending`) and then every check of `signoff/roc_chip_eco.toml` against the release 1.2 database,
-which writes the run's main figures to `runs/signoff.csv` (`--record`; commit the file after a run). `make
-signoff-flat` implements the checkout's RTL from synthesis to the chip GDS with `signoff/roc_chip.toml` instead,
-which is how releases 1.0 to 1.2 were built. `make handoff` writes
+`make signoff` builds the release from the checkout: synthesis to the routed database with the post-route ECO, the
+final database and the chip GDS with seal ring and fill (in run F28 on eight threads, 28 minutes to routing, 35 for
+the post-route ECO and 10 for the rest), the project's own checks
+(`scripts/own_checks.sh`: four-state and scan flush on the final netlist, power, SRAM clock lead, TopMetal2 spacing,
+signal layers and spares; each must pass or stand in `signoff/pending`), and every check of `signoff/roc_chip.toml`,
+which writes the run's main figures to `runs/signoff.csv` (`--record`; commit the file after a run). The post-route
+ECO steps are make targets of their own (`flow/eco.mk`), so a run resumes from the first step whose input changed.
+`make handoff` writes
 the hand-off views to `build/handoff` (below). `make pad-list` writes the pad table of the integration notes
 (`doc/pad_list.rst`) from the final database, and `make ir-map` draws the static IR drop of each rail at 1.25 times
 full-load power at the typical corner (`runs/roc_chip_ir_drop.png`), and `make ir-map IR_CORNER=slow` at the slow
