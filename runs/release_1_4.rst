@@ -161,7 +161,9 @@ signoff/roc_chip.toml --record`` ran at ``007578b`` and took about 55 minutes be
 
 The clock items fail in ``func`` and ``mbist`` at the slow corner (port skew) and in all three modes at the typical
 corner (slew). Neither was reworked: each needs a change of the tree or of the port balance and another full run,
-which did not fit before this release. Both stand in ``signoff/pending`` with their figures.
+which did not fit before this release. Both stand in ``signoff/pending`` with their figures, and ``signoff run
+--only clocks,routing`` on F28's results with those rows read ``OPEN  clocks  22 of 27 items passed``. The
+``gatesim`` row was not run again.
 
 The gate-level failure is on the final netlist, from the third of three random starts, in the first test after
 power-up:
