@@ -178,6 +178,12 @@ that, every port register more than 0.8 ns below the mean clock arrival of all r
 clock pin, one cell for each 0.55 ns of the difference, with one chain for the registers of one clock net. The same
 registers serve the functional and the scan-shift sets, so one balance meets both.
 
+Both rules above act on placement parasitics. The first step of the post-route ECO applies them again on the
+extraction at the slow corner, to the rules of sign-off: each port register more than half of its clock's limit below
+the mean clock arrival of the registers on that clock gets delay cells (0.64 ns each), and register clock pins whose
+slew exceeds 150 ps get one buffer for each net, placed at the centre of those pins. The typical corner reads about 0.81 times the slow
+corner's slew at the clock pins, so 150 ps at the slow corner leaves about 30 ps of margin at sign-off.
+
 Each macro gets one clock buffer at its pins, which drives ``A_CLK`` and ``A_BIST_CLK`` together. The tree builder
 takes only ``A_CLK`` as a sink, so a tree of its own would leave ``A_BIST_CLK`` on a trunk net.
 

@@ -2,7 +2,8 @@
 # eco.mk -- post-route timing ECO stage
 # ============================================================================
 
-# Slew, capacitance and setup at the slow corner, then functional hold at
+# Port register balance and register clock pin slew at the slow corner,
+# then slew, capacitance and setup at the slow corner, functional hold at
 # the fast corner, scan-shift hold at both corners, functional hold at the
 # slow corner, and slew, capacitance and the weak drivers of setup paths
 # again, each session on the database and parasitics of the one before
@@ -41,14 +42,29 @@ ROC_ECO_HOLD_MARGIN  ?= 0.1
 
 ROC_ECO_SETUP_PASSES ?= 5
 
+# The clock step works to the rules of sign-off's clock check. A port
+# register more than half its clock's limit (3% of the period, at least
+# 0.5 ns) below the mean arrival of that clock's registers gets delay
+# cells, counted at 0.64 ns each, the slow-corner delay of
+# sg13g2_dlygate4sd3_1 on the extraction of run F28. Register clock pins
+# over 0.15 ns of slew at the slow corner get a buffer. On F28 the typical
+# corner read 0.81 times the slow one at the clock pins, so this leaves
+# about 30 ps under sign-off's 150 ps. At 0.12 ns, the tree step's limit
+# on estimates, 279 pins would take 51 buffers, most of them lane
+# registers at 0.12 to 0.13 ns.
+ROC_ECO_PORT_SHARE      ?= 0.5
+ROC_ECO_DELAY_CELL_NS   ?= 0.64
+ROC_ECO_CLOCK_PIN_SLEW  ?= 0.15
+
 ECO_WORK := $(REPORTS)/eco
 ECO_ENV  := ROC_HOME=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
             SRAM_LIB_DIR=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib NUM_CORES=$(NUM_CORES) \
             ECO_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
             ECO_SETUP_PASSES=$(ROC_ECO_SETUP_PASSES) ECO_DRIVER_SLEW=$(ROC_ECO_DRIVER_SLEW) \
-            ECO_WORK=$(ECO_WORK) \
+            ECO_PORT_SHARE=$(ROC_ECO_PORT_SHARE) ECO_DELAY_CELL_NS=$(ROC_ECO_DELAY_CELL_NS) \
+            ECO_CLOCK_PIN_SLEW=$(ROC_ECO_CLOCK_PIN_SLEW) ECO_WORK=$(ECO_WORK) \
             FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1"
-ECO_STEPS := 5_5_eco_setup 5_6_eco_hold 5_7_eco_scan_hold 5_8_eco_slow_hold 5_9_eco_electrical
+ECO_STEPS := 5_4_eco_clock 5_5_eco_setup 5_6_eco_hold 5_7_eco_scan_hold 5_8_eco_slow_hold 5_9_eco_electrical
 
 eco: route
 	$(MAKE) --no-print-directory $(RESULTS)/5_route_eco.done
@@ -65,7 +81,7 @@ $(RESULTS)/5_route_eco.done: $(RESULTS)/5_route.odb flow/eco.tcl flow/eco.mk
 	  grep -Eq '^antenna_violations +0$$' $(REPORTS)/$$step.rpt || \
 	  { echo "ECO step $$step: report missing, or routing or antenna violations left"; exit 1; }; \
 	done
-	grep -E '^(setup_wns|hold_wns|slew_pins|cap_pins|cells_added|drc_violations|route_skipped|runtime_total)' \
+	grep -E '^(setup_wns|hold_wns|slew_pins|cap_pins|port_chains|clock_pin_buffers|cells_added|drc_violations|route_skipped|runtime_total)' \
 	  $(foreach step,$(ECO_STEPS),$(REPORTS)/$(step).rpt)
 	cp $(RESULTS)/5_9_eco_electrical.odb $(RESULTS)/5_route.odb
 	touch $@
@@ -76,10 +92,17 @@ $(ECO_WORK)/5_route_flow_slow.spef: $(RESULTS)/5_route_flow.odb flow/eco.tcl
 	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_4_eco_extract.log 2>&1 || \
 	  { tail -5 $(LOGS)/5_4_eco_extract.log; exit 1; }
 
-$(RESULTS)/5_5_eco_setup.odb: $(ECO_WORK)/5_route_flow_slow.spef
+$(RESULTS)/5_4_eco_clock.odb: $(ECO_WORK)/5_route_flow_slow.spef
+	env $(ECO_ENV) ECO_STEP=clock ECO_CORNERS=slow ECO_MARGIN=0 \
+	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_4_eco_clock.rpt \
+	  ECO_IN=$(RESULTS)/5_route_flow.odb ECO_OUT=$@ \
+	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_4_eco_clock.log 2>&1 || \
+	  { tail -5 $(LOGS)/5_4_eco_clock.log; exit 1; }
+
+$(RESULTS)/5_5_eco_setup.odb: $(RESULTS)/5_4_eco_clock.odb
 	env $(ECO_ENV) ECO_STEP=setup ECO_CORNERS=slow ECO_MARGIN=$(ROC_ECO_SETUP_MARGIN) \
 	  ECO_SDC=$(CURDIR)/constraints/roc_chip_func.sdc ECO_REPORT=$(REPORTS)/5_5_eco_setup.rpt \
-	  ECO_IN=$(RESULTS)/5_route_flow.odb ECO_OUT=$@ \
+	  ECO_IN=$< ECO_OUT=$@ \
 	  openroad -no_init -exit flow/eco.tcl > $(LOGS)/5_5_eco_setup.log 2>&1 || \
 	  { tail -5 $(LOGS)/5_5_eco_setup.log; exit 1; }
 

@@ -313,7 +313,100 @@ proc mend_slow_drivers {prefix} {
 }
 
 set margin $::env(ECO_MARGIN)
-if {$step eq "hold"} {
+if {$step eq "clock"} {
+  # Port registers against the mean of their clock
+  # The tree step balances them on placement estimates and against the
+  # mean of all registers. On run F28 the timing-port registers still
+  # arrived 1.34 ns before the mean of div4_clk at sign-off (limit
+  # 1.165 ns). Here each clock's mean is taken over its own registers on
+  # the extraction, and a port register more than ECO_PORT_SHARE of its
+  # clock's limit below that mean gets a chain of delay cells, one chain
+  # for the registers of one clock net and one length.
+  source $::env(ROC_HOME)/flow/port_registers.tcl
+  set arrival_sums [dict create]
+  set arrival_counts [dict create]
+  foreach clock_pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $clock_pin]
+    if {![string match sg13g2_* [get_property $cell ref_name]] || [string match spare_g* [get_full_name $cell]]} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    foreach clock [get_property $clock_pin clocks] {
+      set name [get_name $clock]
+      if {![dict exists $arrival_sums $name]} {
+        dict set arrival_sums $name 0.0
+        dict set arrival_counts $name 0
+      }
+      dict set arrival_sums $name [expr {[dict get $arrival_sums $name] + $arrival}]
+      dict incr arrival_counts $name
+    }
+  }
+
+  set balance_groups [dict create]
+  set late_registers 0
+  foreach name [dict keys [port_registers]] {
+    set clock_pin [get_pins $name/CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    foreach clock [get_property $clock_pin clocks] {
+      set clock_name [get_name $clock]
+      set mean [expr {[dict get $arrival_sums $clock_name] / [dict get $arrival_counts $clock_name]}]
+      set limit [expr {max(0.03 * [get_property $clock period], 0.5)}]
+      set tolerance [expr {$::env(ECO_PORT_SHARE) * $limit}]
+      if {$arrival > $mean + $tolerance} {
+        incr late_registers
+        puts "ECO port register $name late: [format %.3f $arrival] ns, mean of $clock_name [format %.3f $mean] ns"
+      }
+      if {$arrival >= $mean - $tolerance} {
+        continue
+      }
+      set cells [expr {max(1, round(($mean - $arrival) / $::env(ECO_DELAY_CELL_NS)))}]
+      puts "ECO port register $name early: [format %.3f $arrival] ns, mean of $clock_name [format %.3f $mean] ns, $cells delay cells"
+      set key [list [get_full_name [get_nets -of_objects $clock_pin]] $cells]
+      if {![dict exists $balance_groups $key] || $clock_pin ni [dict get $balance_groups $key]} {
+        dict lappend balance_groups $key $clock_pin
+      }
+    }
+  }
+  record port_chains [insert_balance_chains $balance_groups eco_port_balance]
+  record port_registers_late $late_registers
+  refresh_parasitics
+
+  # Register clock pins over the slew limit
+  # The tree step buffers such pins on placement estimates. On run F28 a
+  # leaf buffer 200 um from its seven u_corr registers read under the
+  # limit there, and 189 ps at the typical corner at sign-off (limit
+  # 150 ps). Here the pins over ECO_CLOCK_PIN_SLEW at the slow corner on
+  # the extraction get one buffer a net, at the centre of those pins.
+  set slow_pins [dict create]
+  foreach clock_pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $clock_pin]
+    if {![string match sg13g2_* [get_property $cell ref_name]] || [string match spare_g* [get_full_name $cell]]} {
+      continue
+    }
+    if {[get_property $clock_pin slew_max] > $::env(ECO_CLOCK_PIN_SLEW)} {
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+      puts "ECO clock pin [get_full_name $clock_pin] slew [format %.3f [get_property $clock_pin slew_max]] ns"
+    }
+  }
+  set slew_index 0
+  foreach net_name [dict keys $slow_pins] {
+    set pins [dict get $slow_pins $net_name]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+      -buffer_name eco_clock_local_$slew_index -net_name eco_clock_local_$slew_index
+    incr slew_index
+  }
+  record clock_pin_buffers $slew_index
+  refresh_parasitics
+} elseif {$step eq "hold"} {
   foreach round {1 2} {
     repair_timing -hold -hold_margin $margin -repair_tns 100 -verbose
     refresh_parasitics

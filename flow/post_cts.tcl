@@ -355,7 +355,11 @@ estimate_parasitics -placement
 # so that its own registers keep their spread. Then every port register
 # more than ROC_PORT_BALANCE_TOLERANCE below the mean of all registers
 # gets a chain of delay cells on its clock pin, one chain for the
-# registers of one clock net and one length.
+# registers of one clock net and one length. The mean of all registers
+# lies below that of div4_clk alone, and routing moves arrivals by a few
+# tenths of a nanosecond, so the post-route ECO balances the port
+# registers again on the extraction, each clock against the mean of its
+# own registers (flow/eco.tcl).
 set div2_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_core/u_clocks/u_div2_gate/u_cell/GCLK]] \
   -filter "direction == input"]
 for {set index 0} {$index < $::env(ROC_DIV2_CLOCK_DELAY)} {incr index} {
@@ -365,93 +369,8 @@ for {set index 0} {$index < $::env(ROC_DIV2_CLOCK_DELAY)} {incr index} {
 insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $div2_loads -buffer_name div2_skew_drive -net_name div2_skew_drive
 estimate_parasitics -placement
 
-proc is_register {inst} {
-  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
-}
-
-proc is_pad {inst} {
-  return [string match sg13g2_IOPad* [[$inst getMaster] getName]]
-}
-
-proc registers_after {iterm depth} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $depth > 24 || [info exists ::port_nets_seen([$net getName])]} {
-    return {}
-  }
-  set ::port_nets_seen([$net getName]) 1
-  set found {}
-  foreach load [$net getITerms] {
-    if {[$load getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$load getInst]
-    if {[is_register $inst]} {
-      if {[[$load getMTerm] getName] in {D SCD}} {
-        lappend found $inst
-      }
-      continue
-    }
-    if {[is_pad $inst] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output getIoType] eq "OUTPUT"} {
-        lappend found {*}[registers_after $output [expr {$depth + 1}]]
-      }
-    }
-  }
-  return $found
-}
-
-proc registers_before {iterm depth} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || $depth > 24 || [info exists ::port_nets_seen([$net getName])]} {
-    return {}
-  }
-  set ::port_nets_seen([$net getName]) 1
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return {}
-  }
-  set inst [$driver getInst]
-  if {[is_register $inst]} {
-    return [list $inst]
-  }
-  if {[is_pad $inst] || [[$inst getMaster] isBlock]} {
-    return {}
-  }
-  set found {}
-  foreach input [$inst getITerms] {
-    if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getSigType] eq "SIGNAL"} {
-      lappend found {*}[registers_before $input [expr {$depth + 1}]]
-    }
-  }
-  return $found
-}
-
-set port_registers [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![is_pad $inst]} {
-    continue
-  }
-  set name [$inst getName]
-  if {$name in {u_pad_core_clk u_pad_ring_clk u_pad_rst_n u_pad_test_mode u_pad_test_scan_en}} {
-    continue
-  }
-  array unset ::port_nets_seen
-  set p2c [$inst findITerm p2c]
-  set c2p [$inst findITerm c2p]
-  if {$p2c ne "NULL" && [$p2c getNet] ne "NULL"} {
-    foreach register [registers_after $p2c 0] {
-      dict set port_registers [$register getName] $register
-    }
-  }
-  if {$c2p ne "NULL" && [$c2p getNet] ne "NULL"} {
-    foreach register [registers_before $c2p 0] {
-      dict set port_registers [$register getName] $register
-    }
-  }
-}
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers]
 
 set arrivals {}
 foreach name [dict keys $port_registers] {
@@ -482,19 +401,7 @@ foreach entry $sorted {
   set key [list [get_full_name [get_nets -of_objects $clock_pin]] $cells]
   dict lappend balance_groups $key $clock_pin
 }
-set balance_index 0
-foreach key [dict keys $balance_groups] {
-  set cells [lindex $key 1]
-  set pins [dict get $balance_groups $key]
-  for {set index 0} {$index < $cells} {incr index} {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
-      -buffer_name port_balance_${balance_index}_$index -net_name port_balance_${balance_index}_$index
-  }
-  set drive [expr {[llength $pins] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  insert_buffer -buffer_cell $drive -load_pins $pins \
-    -buffer_name port_balance_drive_$balance_index -net_name port_balance_drive_$balance_index
-  incr balance_index
-}
+set balance_index [insert_balance_chains $balance_groups port_balance]
 utl::info FLW 939 [format "%d port registers, mean register clock arrival %.2f ns; %d chains for the early ones." \
   [llength $sorted] $target $balance_index]
 estimate_parasitics -placement
