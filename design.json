@@ -64,7 +64,7 @@
       "+test=ring_tables,collision +seed=8",
       "+test=mbist +seed=9",
       "+test=errors,init_count +seed=10",
-      "+test=test_mode +seed=11",
+      "+test=test_mode,generation_wait +seed=11",
       "+test=error_mask,overflow_frames +seed=12"
     ]
   },

@@ -128,7 +128,7 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=workload +seed=1", "+test=throughput +seed=2", "+test=idle +seed=3", "+test=partial +seed=4",
              "+test=resets +seed=5", "+test=reset_sweep +seed=6", "+test=core_reset +seed=7",
              "+test=ring_tables,collision +seed=8", "+test=mbist +seed=9", "+test=errors,init_count +seed=10",
-             "+test=test_mode +seed=11", "+test=error_mask,overflow_frames +seed=12"]
+             "+test=test_mode,generation_wait +seed=11", "+test=error_mask,overflow_frames +seed=12"]
 
 # ----------------------------------------------------------------------------
 # Power workload
