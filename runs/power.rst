@@ -184,3 +184,23 @@ Full-load standard-cell power at the typical corner rose from 15.19 to 15.47 mW,
 5.81 to 6.16 mW. The idle share rose from 11.1% to 12.4%, almost all of it in the clock network (1.36 to 1.60 mW),
 which runs in idle too. The tree of F28 was not compared cell by cell with F26's; ``make tree-report`` was not run on
 F28. Both load shares stay inside their limits of 15% and 60% at both corners.
+
+8. Release 1.4 (Run F29)
+========================
+
+Run F29 is F28's layout with the post-route ECO's clock step: 13 clock cells and 21 more hold cells than F28.
+``make power-check`` on F29's final database and its SPEF gives the figures below (mW).
+
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+Run         Corner    Total   Cells       Internal  Switching  Leakage  Clock   Macros  Pads    Share
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+Full load   typical   59.14   15.48       9.74      5.73       0.012    6.17    18.59   25.06   100%
+Idle        typical   7.49    1.93        1.04      0.88       0.011    1.61    0.014   5.55    12.4%
+Partial     typical   31.37   8.33        5.26      3.06       0.012    3.84    8.78    14.26   53.8%
+Full load   slow      47.56   12.86       8.26      4.54       0.054    4.85    14.27   20.44   100%
+Idle        slow      6.16    1.57        0.81      0.70       0.051    1.27    0.067   4.52    12.2%
+Partial     slow      25.33   6.90        4.42      2.43       0.054    3.02    6.79    11.63   53.7%
+==========  ========  ======  ==========  ========  =========  =======  ======  ======  ======  =======
+
+Every figure is within 0.02 mW of F28's. Both load shares stay inside their limits of 15% and 60% at both corners.
+``make tree-report`` was run on F29 with the hand-off SPEFs (``runs/tree_report_f29.txt``).

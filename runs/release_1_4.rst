@@ -205,3 +205,5 @@ read address, which the hold step's delay cell lengthened and the last ECO step 
 Not run on F28: ``signoff run --release``, the kit's extra DRC rule sets, the strict antenna check and ``make
 tree-report``. ``make handoff`` was run on F28's results, and every view passed its read-back check.
 
+Run F29 passes the three failed items (``runs/release_1_4_f29.rst``).
+

@@ -101,6 +101,8 @@ F27    mended RTL, ``make final chip-gds`` at ``6fc49f4``  ECO route   -0.792   
        (resumed twice), stopped in the ECO's setup step
 F28    mended RTL, ``make final chip-gds`` at ``303b913``  sign-off    +0.129    0          0      -         0    54.3%   release_1_4.rst
        (ECO resumed four times), checks at ``007578b``
+F29    ECO clock step, ``make final chip-gds`` at          sign-off    +0.104    0          0      -         0    54.3%   release_1_4_f29.rst
+       ``33c06ed``, checks at ``764ed72``
 =====  ==================================================  ==========  ========  =========  =====  ========  ===  ======  ===================
 
 The overflow figures of P1 and P2 come from scratch global routes of those placements, not from the flow. A dash means
@@ -117,4 +119,4 @@ which equals sign-off's on F21 and F23. F23's area is sign-off's, spare groups i
 since its final database is the same file. E5 to E9 and F26 are metal-only ECOs on release 1.2's database: their
 DRC figure is the detailed router's count after the ECO route (E9 was stopped), and E6, E8 and F26 give sign-off's
 slack. F27's slack is the ECO setup step's view before its repair, and its DRC figure the shorts that the step's route
-left; F28's figures are sign-off's.
+left; F28's and F29's figures are sign-off's.
