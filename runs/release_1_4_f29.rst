@@ -207,3 +207,7 @@ The slow-corner setup path of F29 runs from the dead-time table's read data into
 (``u_dt_table/host_rdata[30]`` to ``u_corr/stage4_linear[1]``). ``make handoff`` on F29's results passed every read-back check, ``make pad-list`` and ``make spare-list``
 changed nothing but the run name, and ``make tree-report`` ran with the hand-off SPEFs. Not run on F29:
 ``signoff run --release``, the kit's extra DRC rule sets and the strict antenna check.
+
+A dry run of ``.ci/run`` on a clean clone of ``1c507af``, with an empty HOME and four threads, passed in 63 minutes
+beside the rerun of the pending items. Its bench took 33.4 s, and its mutant check caught 27 of 30 (73.3% by the main
+bench alone).
